@@ -1,0 +1,357 @@
+Callanderine-LTM specification
+==============================
+
+Callanderine-LTM is a streaming local-Laplacian tone mapper for one camera ISP
+pipe. It takes 12-bit log luma in 512-pixel stripe lines at one pixel every two
+core cycles, builds a four-level Gaussian pyramid, remaps every level-0 to
+level-2 coefficient through one of eight programmable curves, and collapses the
+remapped pyramid back into one output pixel for every input pixel. The latency
+from input pixel to output pixel is the same for every pixel of every frame.
+
+The block is a flat ASAP7 hard macro clocked at 1.0625 GHz (``clk``, 941 ps)
+with an AXI4-Lite control port on ``axil_clk`` (1882 ps, the SoC's divide-by-two
+of ``clk``). It holds seven SRAM macros and about 50,000 placed cells. What is
+seen at the ports and registers is given in the interface document
+(Callanderine-LTM interface). This document gives the arithmetic, the
+schedule, the memories, the floorplan and the clocking.
+
+Arithmetic
+----------
+
+The arithmetic below is what the reference model computes, and the RTL is bit
+exact to it. Every value is an integer. ``>>`` is an arithmetic shift, so
+``(v + 2^(n-1)) >> n`` rounds half up for negative values too.
+
+Frame and borders
+~~~~~~~~~~~~~~~~~
+
+A frame is ``W = 512`` columns by ``H`` rows, where ``H`` is a multiple of 8
+and at least 16. The levels have these sizes.
+
+======  ============  ===========
+level   columns       rows
+======  ============  ===========
+G0      512           H
+G1      256           H/2
+G2      128           H/4
+G3      64            H/8
+======  ============  ===========
+
+Every filter reads outside a level through whole-sample mirroring at that
+level's own size ``N``: index ``-k`` reads ``k``, and index ``N - 1 + k`` reads
+``N - 1 - k``, for ``k`` = 1 or 2. The minimum height of 16 gives G3 two rows,
+so every mirror lands on a real row.
+
+Pyramid builder
+~~~~~~~~~~~~~~~
+
+``G(k+1)`` is ``Gk`` filtered by the separable kernel (1, 4, 6, 4, 1)/16 and
+decimated by two in both directions. The column pass (vertical) comes first,
+then the row pass, each rounded half up::
+
+    V[r][x]      = (Gk[r-2][x] + 4 Gk[r-1][x] + 6 Gk[r][x] + 4 Gk[r+1][x] + Gk[r+2][x] + 8) >> 4
+    G(k+1)[i][j] = (V[2i][2j-2] + 4 V[2i][2j-1] + 6 V[2i][2j] + 4 V[2i][2j+1] + V[2i][2j+2] + 8) >> 4
+
+Rows of ``Gk`` mirror at the size of ``Gk``; columns of ``V`` mirror at the
+width of ``Gk``. Every G value lies in 0 to 4095.
+
+Curves
+~~~~~~
+
+There are eight curves of eight segments. Segment ``s`` of curve ``c`` holds an
+8-bit slope ``m[c][s]`` with seven fraction bits (0 to 255/128) and a 12-bit
+offset ``b[c][s]``. For a magnitude ``d`` in 0 to 4095, ``s = d[11:9]`` and::
+
+    f_c(d) = b[c][s] + ((m[c][s] * d[8:0] + 64) >> 7)
+
+``f`` lies in 0 to 5113. An identity curve has ``b[c][s] = 512 s`` and
+``m[c][s] = 128``.
+
+Remap and coefficient
+~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient at level ``k`` (0, 1 or 2) and position ``(i, j)`` takes the 5x5
+window ``t[u][v] = Gk[i+u][j+v]`` for ``u, v`` in -2 to 2, with mirrored borders,
+and its center ``g = t[0][0]``. The curve is ``c = g[11:9]``. Each tap is
+remapped and clamped::
+
+    e[u][v] = t[u][v] - g
+    r[u][v] = clamp(g + sign(e) * f_c(|e|), 0, 4095)
+
+so the center tap stays ``g``. The blur is the same binomial kernel, here the
+row pass first, then the column pass, each rounded half up::
+
+    h[u] = (r[u][-2] + 4 r[u][-1] + 6 r[u][0] + 4 r[u][1] + r[u][2] + 8) >> 4
+    B    = (h[-2] + 4 h[-1] + 6 h[0] + 4 h[1] + h[2] + 8) >> 4
+    Lk[i][j] = g - B
+
+``Lk`` fits a signed 13-bit value (-4095 to 4095).
+
+Collapse
+~~~~~~~~
+
+``O3 = G3``. Working down, ``Ok = expand(O(k+1)) + Lk`` for ``k`` = 2, 1, 0,
+and the output pixel is ``clamp(O0, 0, 4095)``. ``expand`` doubles both sizes
+with the kernel (1, 4, 6, 4, 1)/8 on the even and odd phases, the column pass
+first, each pass rounded half up. For a coarse level ``A`` with ``N`` rows::
+
+    E[2m][x]   = (A[m-1][x] + 6 A[m][x] + A[m+1][x] + 4) >> 3
+    E[2m+1][x] = (4 A[m][x] + 4 A[m+1][x] + 4) >> 3
+
+and the row pass does the same along each row of ``E``, with the columns of
+``E`` mirrored at the coarse width. Rows of ``A`` mirror at ``N``. Expanding
+never leaves the range of its input, so the widths are fixed by the sums.
+
+=====  ===================  ==============
+value  range                width (signed)
+=====  ===================  ==============
+O3     0 to 4095            12 (unsigned)
+O2     -4095 to 8190        14
+O1     -8190 to 12285       15
+O0     -12285 to 16380      16
+=====  ===================  ==============
+
+A flat-topped curve set (slope 0, offset 4095 in every segment) on a bright
+peak drives O1 above 10,000, so 14 bits are not enough for O1. The test case
+``bright_peak`` holds that image.
+
+Bypass
+~~~~~~
+
+When a frame runs in bypass, the output pixel is the input pixel, at the same
+latency and with the same TUSER and TLAST.
+
+Schedule
+--------
+
+Pixel timing
+~~~~~~~~~~~~
+
+The frame starts at the clock edge ``E0`` at which the block accepts the TUSER
+pixel. Input pixel ``(x, y)`` is expected at edge ``E0 + 1024 y + 2 x``, so an
+input line takes 1024 cycles and lines follow each other without a gap. The
+1024-cycle period starting at ``E0 + 1024 s`` is *line slot* ``s``. Every unit
+runs on this slot grid from ``E0`` until the frame's flush ends, so the latency
+is constant by construction.
+
+Rows per slot
+~~~~~~~~~~~~~
+
+Each row of each level is made in one line slot. A unit that needs a row made
+in the same slot takes it as it is produced (the *live* row) and reads the
+others from memory. The table gives the slot of every row; ``N1 = H/2``,
+``N2 = H/4``, ``N3 = H/8``.
+
+==============================  =================  ===========================
+row                             slot               taken live
+==============================  =================  ===========================
+input G0 row ``y``              ``y``              delay-line write
+G1 row ``i``                    ``2i + 2``         G0 row ``2i + 2`` from input
+G2 row ``j``                    ``4j + 6``         G1 row ``2j + 2``
+G3 row ``r``                    ``8r + 14``        G2 row ``2r + 2``
+L2 and O2 row ``k``             ``4k + 22``        G3 row ``k/2 + 1`` (even k)
+L1 and O1 row ``n``             ``2n + 27``        none
+L0 and O0 row ``y``             ``y + 29``         O1 row ``y/2 + 1`` (even y)
+==============================  =================  ===========================
+
+A row that is "taken live" exists only when it is a real row. Near the bottom
+border the mirror maps it to an older row, which is then read from memory. The
+level-1 and level-2 coefficients are computed in the slot of the O row that
+uses them, from G1 and G2 rows kept in memory, so no coefficient row is stored.
+
+The level-0 pipeline also runs four lead-in rows ``y = -4`` to ``-1`` in slots
+25 to 28. They fill the level-0 window store with the mirrored rows 2, 1, 0
+and 1, and give no output.
+
+The last output row is made in slot ``H + 28``. The frame is in flight from
+``E0`` to ``E0 + (H + 29) 1024 + 256``; the last 256 cycles let the output
+pipeline and the last memory accesses finish. The next TUSER is accepted from
+that edge on, so the minimum vertical blanking is 29 lines and 256 cycles.
+
+Engine jobs
+~~~~~~~~~~~
+
+One job is one coefficient: a 5x5 window through the 25 remap lanes, the blur
+tree and the coefficient unit. The engine takes one job a cycle.
+
+=====  =================  =====================================  ===============
+level  slots              cycles within the slot                 jobs a slot
+=====  =================  =====================================  ===============
+0      ``y + 29``         even cycles, column ``x`` at ``2x``    512
+1      ``2n + 27``        cycles ``4x + 1``                      256
+2      ``4k + 22``        cycles ``8x + 3``                      128
+=====  =================  =====================================  ===============
+
+Level-1 slots are odd and level-2 slots are even, so at most 768 of a slot's
+1024 cycles carry a job. The static schedule needs no job queue.
+
+Latency
+~~~~~~~
+
+Output pixel ``(x, y)`` is produced in slot ``y + 29``. The latency, from the
+edge at which the input pixel is accepted to the edge at which the next stage
+samples the output pixel, is ``29 * 1024 + P`` cycles, where ``P`` is the
+pipeline depth of the output path. It is well inside the limit of 40 stripe
+lines (40,960 cycles).
+
+The row chain that sets the 29 lines: output row ``y = 2m`` needs O1 row
+``m + 1`` (slot ``2m + 29``), which needs O2 row ``(m + 1)/2 + 1``, which needs
+G3 row ``(m + 1)/4 + 2`` or so, made when G0 row ``y + 28`` arrives.
+
+Memories
+--------
+
+Every macro is single-port, with one access a cycle and no write mask, so a
+word is written whole. Every macro input and output is registered beside the
+macro. A read returns data in the cycle after its address, and the macro
+output is valid only then.
+
+============  ==================  ==========================================
+instance      macro               contents
+============  ==================  ==========================================
+``u_dly0..2``  fakeram7_2048x39   G0 rows, 35 lines, three pixels a word
+``u_win0``    fakeram_256x128     level-0 window store: four G0 rows
+``u_lvl_a``   fakeram_256x128     level-1 word, bits 127:0
+``u_lvl_b``   fakeram_256x128     level-1 word, bits 255:128
+``u_lvl_c``   fakeram_256x64      level-2 words: G2 and G3 rows
+============  ==================  ==========================================
+
+Delay line
+~~~~~~~~~~
+
+The three 2048x39 macros form one circular buffer of 35 lines. A word holds
+three 13-bit fields, each a 12-bit pixel and a zero bit, pixel ``3w`` in bits
+12:0. A line takes 171 words (512 pixels and one empty field), so line ``L``
+of the buffer starts at word ``171 L``. Word ``w`` lies in macro ``w mod 3`` at
+address ``w div 3``, so every line starts in ``u_dly0`` and a line takes 57
+addresses in each macro (1,995 of 2,048 for 35 lines). G0 row ``y`` of a frame
+is line ``y mod 35``.
+
+The delay line serves six streams. Each stream moves through the words of a
+line in order, one word every six cycles, aligned to the pixel cadence, so
+stream ``p`` touches word ``w`` in cycle ``6w + p`` of its slot (plus a fixed
+lead). The phases ``p`` differ, so no macro is asked for two accesses in a
+cycle, also across the slot boundary, where word 170 of one slot (macro 2) and
+word 0 of the next (macro 0) overlap by two cycles.
+
+=====  ========================================================
+phase  stream
+=====  ========================================================
+0      write of the input row; in slot ``H`` a fifth G1 read
+1-4    G1 builder reads of the four stored G0 rows
+5      level-0 window read of G0 row ``y + 2`` (mirrored)
+=====  ========================================================
+
+Row ``y + 2`` is read in slot ``y + 29``, 27 lines after it was written, and
+the mirrored rows at the bottom are at most 31 lines old. No line is written
+during the flush, so nothing the flush reads is overwritten.
+
+Level-0 window store
+~~~~~~~~~~~~~~~~~~~~
+
+``u_win0`` word ``a`` holds G0 columns ``2a`` and ``2a + 1`` of the four rows
+``y - 2`` to ``y + 1`` (48 bits a column, column ``2a`` in bits 47:0, the
+oldest row in the low 12 bits). In slot ``y + 29`` the window for row ``y``
+reads each word, adds row ``y + 2`` from the delay line as the fifth row, and
+writes back rows ``y - 1`` to ``y + 2``. That is one read and one write every
+four cycles. The mirrored rows at both borders come from the delay line read,
+so the store never needs a row select.
+
+Level-1 and level-2 words
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each word holds one column of all the rows that level keeps, so one read gives
+every row that a window or an expand needs at that column. With no write mask,
+a write reads the word again one cycle ahead of the write (read-modify-write),
+and the units keep the read-to-write window of one word apart from every other
+access to it.
+
+The level-1 word ``x`` (``u_lvl_b`` and ``u_lvl_a`` side by side, one address,
+256 bits) is level-1 column ``x``:
+
+=========  ====================================================  ======
+bits       contents                                              width
+=========  ====================================================  ======
+179:0      G1 ring, 15 rows, G1 row ``i`` in slot ``i mod 15``   180
+209:180    O1 store, rows ``m`` (low) and ``m + 1``               30
+251:210    O2 ring, 3 rows of column ``x/2`` (even ``x`` only)   42
+255:252    unused                                                4
+=========  ====================================================  ======
+
+The level-2 words ``2x`` and ``2x + 1`` of ``u_lvl_c`` are level-2 column ``x``:
+
+=============  =================================================  ======
+word, bits     contents                                           width
+=============  =================================================  ======
+2x, 59:0       G2 ring slots 0 to 4                               60
+2x+1, 23:0     G2 ring slots 5 and 6 (row ``j`` in ``j mod 7``)   24
+2x+1, 59:24    G3 ring, 3 rows of column ``x/2`` (even ``x``)     36
+=============  =================================================  ======
+
+The ring sizes follow from the slot table. G1 row ``i`` is written in slot
+``2i + 2`` and last read by L1 row ``i + 2`` in slot ``2i + 31``, so row
+``i + 15`` (slot ``2i + 32``) is the first that may take its place. G2 row
+``j`` lives from ``4j + 6`` to ``4j + 30``, which needs 7 slots; G3 row ``r``
+from ``8r + 14`` to ``8r + 34``, which needs 3; O2 row ``k`` from ``4k + 22``
+to ``4k + 33``, which needs 3. The O1 store keeps two rows because O1 row
+``m + 1`` is taken live by output row ``2m``, which then writes rows ``m`` and
+``m + 1`` back.
+
+Accesses a slot, at most three in every four cycles on each memory:
+
+==========  =================================================  ==========================
+memory      even slots                                         odd slots
+==========  =================================================  ==========================
+level-1     read stream (1 every 4: G2 builder taps, base of   read stream (1 every 4:
+            the G1 write, O1 rows for odd output rows),        L1 windows, O2 rows, O1
+            G1 write (1 every 4), O2 read-modify-write          rows), O1 read-modify-write
+            (2 every 8)                                        (2 every 4)
+level-2     G2 read-modify-write (2 every 8), G3 builder       none
+            taps (1 every 8), G3 read-modify-write
+            (2 every 16), L2 window reads (2 every 8)
+==========  =================================================  ==========================
+
+Output rows with odd ``y`` fall in even slots, and those with even ``y`` in odd
+slots. The O1 store changes only in odd slots, so in even slots the read stream
+that feeds the G1 write also gives the odd output rows their two O1 rows.
+
+Control
+-------
+
+The settings are sampled at the TUSER pixel: ENABLE, HEIGHT, and whether the
+curves are ready (CURVE_UPDATE and CURVES_INVALID both 0). A frame runs on
+the curves only if ENABLE is 1 and the curves are ready; otherwise it runs in
+bypass, and if ENABLE was 1 the CURVE_BYPASS status bit is set. An illegal
+HEIGHT drops the frame.
+
+The curve tables are flops without reset in the ``axil_clk`` domain. A curve
+write is accepted only while no frame is in flight; otherwise it is refused
+with SLVERR, changes nothing and sets CURVES_INVALID. CURVE_UPDATE resets to
+1, so after power-up or an ``axil_rst_n`` every frame runs in bypass until
+software has written the curves and cleared the bit. A full update is 64
+writes, so it needs at least 64 AXI4-Lite write transactions of idle time.
+
+Clocks and resets
+-----------------
+
+``axil_clk`` rises with every second rising edge of ``clk`` at the block's pins,
+within 25 ps either way. Both clocks are created on their ports in one SDC, and
+every path between them is a synchronous path with one ``clk`` period and the
+25 ps allowance added to its uncertainty. There is no asynchronous clock.
+
+``rst_n`` and ``axil_rst_n`` are synchronous inputs with input delays in the
+``func`` SDC, each sampled by a two-flop ``reset_sync`` in its own domain whose
+output drives synchronous resets. No flop has an asynchronous reset.
+
+Modes
+-----
+
+======  ========================================================
+mode    clocks and settings
+======  ========================================================
+func    ``clk`` 941 ps, ``axil_clk`` 1882 ps, ``scan_en`` = 0
+shift   both clocks 10 ns, ``scan_en`` = 1, clock gates enabled
+======  ========================================================
+
+The scan chains hold at most 500 flops each, each chain within one clock
+domain, on ``scan_in[31:0]`` and ``scan_out[31:0]``.
