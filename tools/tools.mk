@@ -1,0 +1,34 @@
+# Tool commands
+
+# Synthesis
+define synthesize
+env TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(DESIGN_FILES)" SYNTH_LIBERTY="$(LIBERTY)" \
+  SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_RESETS="$(SYNTH_RESETS)" \
+  SYNTH_THREADS=$(THREADS) \
+  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+endef
+
+# Simulator
+SIMULATE = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed 1
+
+# Place and route
+ROUTER = laypnr -no_init -no_splash -exit
+
+# Equivalence
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+define prove_equivalence
+@rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+  --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(DESIGN_FILES) > $(EQUIV_WORK)/ref.log 2>&1
+@python3 scripts/drop_output.py $(EQUIV_NETLIST) $(SCAN_OUTPUTS) > $(EQUIV_WORK)/in/net.v
+@cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages
+@libs=$$(for lib in $(LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done); \
+  clocks=$$(for clock in $(CLOCKS); do printf "'%s', " $$clock; done); \
+  constants=$$(for port in $(SCAN_ENABLES); do printf "%s: 0, " $$port; done); \
+  sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
+    -e "s|@CONSTANTS@|$${constants%, }|" tools/equiv.yaml > $(EQUIV_WORK)/job.yaml
+cd $$(readlink -f $(EQUIV_WORK)); status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+  grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
+  test $$status -eq 0 || { echo "equiv: the checker ended with exit $$status, see $(EQUIV_WORK)/eqcheck.log"; exit 1; }
+endef
