@@ -1,0 +1,39 @@
+{
+  "top": "callanderine_ltm",
+  "files": [
+    "rtl/axil_slave.v",
+    "rtl/blur_tree.v",
+    "rtl/clock_gate.v",
+    "rtl/coef_unit.v",
+    "rtl/ctrl_regs.v",
+    "rtl/curve_select.v",
+    "rtl/curve_table.v",
+    "rtl/remap_lane.v",
+    "rtl/remap_engine.v",
+    "rtl/reset_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "axil_clk", "period_ns": 1.882, "target_ns": 1.882}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "axil_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "callanderine_ltm_tb",
+    "files": ["tb/callanderine_ltm_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": null,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ltm_model.py",
+  "macros": ["fakeram7_2048x39", "fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
