@@ -1,0 +1,60 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+related_clocks = [["clk", "axil_clk"]]
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "axil_clk"
+modes = ["func"]
+period_ns = 1.882
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["func"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_2048x39 = 4.0
+macro_mw.fakeram_256x128 = 2.0
+macro_mw.fakeram_256x64 = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_kpixel"
+max = 2000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 40960
