@@ -67,6 +67,11 @@ offset ``b[c][s]``. For a magnitude ``d`` in 0 to 4095, ``s = d[11:9]`` and::
 ``f`` lies in 0 to 5113. An identity curve has ``b[c][s] = 512 s`` and
 ``m[c][s] = 128``.
 
+Identity curves do not return the input. Each coefficient is the center minus
+the blur of its own window, while the collapse adds the expand of the coarser
+level, so the output differs from the input wherever the image has detail at
+the scale of the kernel. Smooth ramps pass unchanged.
+
 Remap and coefficient
 ~~~~~~~~~~~~~~~~~~~~~
 
