@@ -1,0 +1,54 @@
+# Global placement, scan stitch and placed timing
+
+source flow/platform.tcl
+read_db $layout_dir/4_slices.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+source flow/macros.tcl
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R *_ASAP7_75t_SL}
+
+# Place once without pins, then place the pins against the cells
+set density 0.60
+global_placement -skip_io -density $density
+source flow/pin_regions.tcl
+place_pins -hor_layers M4 -ver_layers M5
+
+# Place for timing
+global_placement -timing_driven -density $density
+
+# Stitch the scan chains by location
+source flow/stitch_scan.tcl
+
+# Repair slew and load, then legalize
+set_routing_layers -signal M2-M7 -clock M2-M7
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Write the placed design, the netlist without taps
+write_db $layout_dir/5_place.odb
+write_def $layout_dir/5_place.def
+set taps {}
+foreach master [$block getMasters] {
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    lappend taps [$master getName]
+  }
+}
+write_verilog -remove_cells $taps $layout_dir/5_place.v
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set reports $layout_dir/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/place_worst_paths.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Global route for congestion
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
