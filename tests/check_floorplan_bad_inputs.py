@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+"""Floorplan check against bad inputs"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+
+def rotate_macro(text, name):
+    pattern = re.compile(r"(- \S*" + name + r"\S* fakeram\S+ .*?(?:PLACED|FIXED|FIRM) \( -?\d+ -?\d+ \) )(\w+)( ;)")
+    changed, count = pattern.subn(lambda match: match.group(1) + "E" + match.group(3), text, count=1)
+    assert count == 1, "no macro " + name
+    return changed
+
+
+def move_pin(text, pin, edge_x):
+    pattern = re.compile(r"(- " + re.escape(pin) + r" \+ NET .*?PLACED \( )(-?\d+)( -?\d+ \))", re.S)
+    changed, count = pattern.subn(lambda match: match.group(1) + str(edge_x) + match.group(3), text, count=1)
+    assert count == 1, "no pin " + pin
+    return changed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--checker", required=True)
+    args = parser.parse_args()
+
+    with open(args.def_file) as file:
+        text = file.read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    die_ux = int(die.group(3))
+
+    # Each bad input and the check that must reject it
+    cases = [
+        ("rotated_macro", rotate_macro(text, "u_dly1"), "FAIL macro u_dly1 upright"),
+        ("moved_pin", move_pin(text, "s_axis_tvalid", die_ux - 42), "FAIL pin sides"),
+    ]
+
+    os.makedirs(args.work, exist_ok=True)
+    passed = 0
+    failed = 0
+    for name, bad_text, expected in cases:
+        path = os.path.join(args.work, name + ".def")
+        with open(path, "w") as file:
+            file.write(bad_text)
+        run = subprocess.run(shlex.split(args.checker), env=dict(os.environ, CHECK_DEF=path),
+                             capture_output=True, text=True)
+        rejected = run.returncode != 0 and expected in run.stdout
+        print("bad input %s: %s" % (name, "rejected" if rejected else "NOT rejected"))
+        for line in run.stdout.splitlines():
+            if line.startswith("FAIL"):
+                print("  " + line)
+        if rejected:
+            passed += 1
+        else:
+            failed += 1
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
