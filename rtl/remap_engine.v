@@ -38,15 +38,33 @@ module remap_engine #(
 
   // Carry g from E0 to C
   reg [11:0] r1_g_q;
-  reg [11:0] r2_g_q;
+
+  always @(posedge clk) begin
+    r1_g_q <= center_e0;
+  end
+
+  // Copy the R2 center like the broadcast, since every lane adds it in R3
+  wire [BROADCAST_COPIES*12-1:0] r2_g;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < BROADCAST_COPIES; copy = copy + 1) begin : r2_g_copies
+      (* keep *) reg [11:0] r2_g_q;
+
+      always @(posedge clk) begin
+        r2_g_q <= r1_g_q;
+      end
+
+      assign r2_g[12*copy +: 12] = r2_g_q;
+    end
+  endgenerate
+
   reg [11:0] r3_g_q;
   reg [11:0] b1_g_q;
   reg [11:0] b2_g_q;
 
   always @(posedge clk) begin
-    r1_g_q <= center_e0;
-    r2_g_q <= r1_g_q;
-    r3_g_q <= r2_g_q;
+    r3_g_q <= r2_g[11:0];
     b1_g_q <= r3_g_q;
     b2_g_q <= b1_g_q;
   end
@@ -66,7 +84,7 @@ module remap_engine #(
         .tap       (job_window[12*k +: 12]),
         .center    (lane_broadcast[11:0]),
         .curve     (lane_broadcast[171:12]),
-        .center_r2 (r2_g_q),
+        .center_r2 (r2_g[12*COPY +: 12]),
         .remapped  (remapped[12*k +: 12])
       );
     end
