@@ -1,7 +1,9 @@
 // Remap engine testbench
 `timescale 1ns/1ps
 
-module remap_engine_tb;
+module remap_engine_tb #(
+  parameter BROADCAST_COPIES = 1
+);
 
   localparam MAX_SETS    = 255;
   localparam MAX_JOBS    = 65536;
@@ -19,7 +21,9 @@ module remap_engine_tb;
   wire [15:0]        coef_tag;
   wire signed [12:0] coef;
 
-  remap_engine dut (
+  remap_engine #(
+    .BROADCAST_COPIES (BROADCAST_COPIES)
+  ) dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .job_valid  (job_valid),
