@@ -174,7 +174,8 @@ module remap_engine_tb #(
   // Finish
   always @(posedge clk) begin
     if (done) begin
-      $display("remap_engine_tb: %0d idle edges, %0d reset, %0d jobs dropped by it", idle_edges, reset_edges, dropped);
+      $display("remap_engine_tb: every coefficient checked %0d edges after its job was sampled", LATENCY);
+      $display("remap_engine_tb: %0d idle edges, %0d reset edges, %0d jobs dropped by the reset", idle_edges, reset_edges, dropped);
       $display("engine: %0d passed, %0d failed", checked - failed, failed);
       if (failed == 0 && checked + dropped == job_count)
         $display("BENCH PASS");
