@@ -65,7 +65,9 @@ module axil_slave (
   wire write_done     = s_axil_bvalid & s_axil_bready;
   wire read_done      = s_axil_rvalid & s_axil_rready;
 
-  // Judge the write at the edge that completes address and data
+  // Judge the write at the edge that completes address and data. The AXI inputs reach
+  // ctrl_regs and the curve clock gates within that cycle, because the interface judges
+  // the write at that edge.
   wire have_address = address_held_q | address_accept;
   wire have_data    = data_held_q | data_accept;
 

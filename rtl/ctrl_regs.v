@@ -94,6 +94,7 @@ module ctrl_regs (
       else if (sets_update && !frame_busy)
         curves_invalid_q <= 1'b0;
 
+      // Register the clear pulse so the core sees it only after the judging edge
       status_clear_q <= clear_status ? reg_write_data[5:0] : 6'd0;
     end
   end
