@@ -342,7 +342,7 @@ module axil_tb;
       fail("an output moved between clock edges");
   end
 
-  // Bus driver helpers, acting a quarter period after the edge
+  // Bus drivers, acting a quarter period after the edge
   task automatic next_cycle();
     @(posedge clk);
     #(period_ns / 4.0);
