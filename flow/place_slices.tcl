@@ -7,34 +7,32 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_inst [find_macros $block]
 
-# Collect the lane registers
+# Collect the lane registers and the broadcast copies
 # Flat names look like u_engine.lane\[7\].u_lane.r2_f\[3\]$_DFF_P_ in the database.
-# The broadcast register may have one copy for each window row.
-set lane_pattern {lane\\?\[(\d+)\\?\]\.(?:[^.]+\.)*(window_q|r[123]_[A-Za-z0-9_]+)(?:\\?\[(\d+)\\?\])?(?:\$[^.]*)?$}
-set broadcast_pattern {u_curve_select\.(?:[^.]+\.)*?((?:copies\\?\[\d+\\?\]\.)?broadcast_q)(?:\\?\[(\d+)\\?\])?(?:\$[^.]*)?$}
+# The curve broadcast and the R2 center may have one copy for each window row.
+set bit_pattern {(?:\\?\[(\d+)\\?\])?(?:\$[^.]*)?$}
+set lane_pattern "lane\\\\?\\\[(\\d+)\\\\?\\\]\\.(?:\[^.\]+\\.)*(window_q|r\[123\]_\[A-Za-z0-9_\]+)$bit_pattern"
+set copy_pattern "(?:copies|r2_g_copies)\\\\?\\\[(\\d+)\\\\?\\\]\\.(broadcast_q|r2_g_q)$bit_pattern"
 set lane_count 25
 set lanes [dict create]
 set register_bits [dict create]
-set broadcast {}
+set copies [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
   }
   set name [$inst getName]
   if {[regexp $lane_pattern $name -> lane register bit]} {
-    if {$bit eq ""} {
-      set bit 0
-    }
-    dict lappend register_bits "$lane $register" [list $bit $inst]
+    dict lappend register_bits "$lane $register" [list [expr {$bit eq "" ? 0 : $bit}] $inst]
     dict set lanes $lane $register 1
-  } elseif {[regexp $broadcast_pattern $name -> register bit]} {
-    lappend broadcast [list $register [expr {$bit eq "" ? 0 : $bit}] $inst]
+  } elseif {[regexp $copy_pattern $name -> copy register bit]} {
+    dict lappend copies $copy [list $register [expr {$bit eq "" ? 0 : $bit}] $inst]
   }
 }
 if {[dict size $lanes] != $lane_count} {
   error "found [dict size $lanes] lanes, expected $lane_count"
 }
-if {[llength $broadcast] == 0} {
+if {[dict size $copies] == 0} {
   error "found no curve broadcast register"
 }
 
@@ -57,7 +55,7 @@ proc by_stage {a b} {
 # The strip beside u_lvl_a and u_lvl_b keeps their pin registers and hold buffers.
 set memory_strip 12.0
 set halo 1.0
-lassign [macro_box [dict get $macro_inst u_win0]] win_lx - - win_uy
+lassign [macro_box [dict get $macro_inst u_win0]] - - - win_uy
 lassign [macro_box [dict get $macro_inst u_dly2]] - - dly_ux dly_uy
 lassign [macro_box [dict get $macro_inst u_lvl_a]] lvl_lx
 lassign [macro_box [dict get $macro_inst u_lvl_c]] - lvl_c_ly
@@ -65,20 +63,14 @@ set array_lx [expr {$dly_ux + $halo}]
 set array_ux [expr {$lvl_lx - $halo - $memory_strip}]
 set array_ly [expr {$win_uy + $halo}]
 set array_uy [expr {min($dly_uy, $lvl_c_ly - $halo)}]
-
-# Reserve the broadcast rows at the top of the array
-set broadcast [lsort -index 0 [lsort -index 1 -integer $broadcast]]
-set broadcast_pitch [expr {[[[lindex $broadcast 0 2] getMaster] getWidth] / double($dbu) + 0.054}]
-set per_row [expr {int(($array_ux - $array_lx) / $broadcast_pitch)}]
-set broadcast_rows [expr {([llength $broadcast] + $per_row - 1) / $per_row}]
-set broadcast_top $array_uy
-set array_uy [expr {$array_uy - ($broadcast_rows + 2) * 0.27}]
 set tile_width [expr {($array_ux - $array_lx) / 5}]
 set band_height [expr {($array_uy - $array_ly) / 5}]
 
 # Index the rows and what already stands on them
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -138,13 +130,41 @@ proc row_floor {y} {
   global row_height core_ly
   return [expr {$core_ly + floor(($y - $core_ly) / $row_height + 1e-6) * $row_height}]
 }
-set core_ly [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+
+set report [open $layout_dir/slice_sites.rpt w]
+puts $report [format "%-4s %-2s %-2s %-12s %-4s %10s %10s  %s" lane u v register bit x_um y_um instance]
+
+# Place each broadcast copy across the top of the first band that it serves
+# Lane k takes copy (k div 5) * copies / 5, so copy c first serves band ceil(5 c / copies).
+set copy_count [dict size $copies]
+set band_top [dict create]
+for {set u 0} {$u < 5} {incr u} {
+  dict set band_top $u [row_floor [expr {$array_uy - $u * $band_height}]]
+}
+dict for {copy entries} $copies {
+  set u [expr {(5 * $copy + $copy_count - 1) / $copy_count}]
+  set entries [lsort -index 0 [lsort -index 1 -integer $entries]]
+  set pitch [expr {[[[lindex $entries 0 2] getMaster] getWidth] / double($dbu) + $site_width}]
+  set per_row [expr {int(($array_ux - $array_lx) / $pitch)}]
+  set top [dict get $band_top $u]
+  set index 0
+  foreach entry $entries {
+    lassign $entry register bit inst
+    set x [expr {$array_lx + ($index % $per_row) * $pitch}]
+    set y [expr {$top - (1 + $index / $per_row) * $row_height}]
+    lassign [place_on_row $inst $x $y] site_x site_y
+    puts $report [format "%-4s %-2s %-2s %-12s %-4d %10.3f %10.3f  %s" \
+      - $u - $register $bit $site_x $site_y [$inst getName]]
+    incr index
+  }
+  set broadcast_rows [expr {($index + $per_row - 1) / $per_row}]
+  dict set band_top $u [expr {$top - ($broadcast_rows + 1) * $row_height}]
+  puts [format "broadcast copy %d: %d flops in %d rows on top of band %d" $copy $index $broadcast_rows $u]
+}
 
 # Place the lane tiles
 # Window row u = k div 5 runs north to south and window column v = k mod 5 west to east.
 # Columns of one stage stand side by side and the stages share out the free width.
-set report [open $layout_dir/slice_sites.rpt w]
-puts $report [format "%-4s %-2s %-2s %-12s %-4s %10s %10s  %s" lane u v register bit x_um y_um instance]
 set placed 0
 set widest_tile 0.0
 dict for {lane registers} $lanes {
@@ -152,7 +172,8 @@ dict for {lane registers} $lanes {
   set u [expr {$lane / 5}]
   set v [expr {$lane % 5}]
   set tile_lx [expr {$array_lx + $v * $tile_width}]
-  set band_uy [expr {$array_uy - $u * $band_height}]
+  set band_uy [dict get $band_top $u]
+  set band_ly [expr {$array_uy - ($u + 1) * $band_height}]
   set names [lsort -command by_stage [dict keys $registers]]
 
   # Measure the stages
@@ -160,8 +181,7 @@ dict for {lane registers} $lanes {
   set most_bits 0
   foreach register $names {
     set bits [dict get $registers $register]
-    set inst [lindex $bits 0 1]
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu) + $site_width}]
+    set width [expr {[[[lindex $bits 0 1] getMaster] getWidth] / double($dbu) + $site_width}]
     dict lappend stages [stage_of $register] [list $register $width]
     set most_bits [expr {max($most_bits, [llength $bits])}]
   }
@@ -177,8 +197,8 @@ dict for {lane registers} $lanes {
   }
   set gap [expr {($tile_width - $used) / ([dict size $stages] + 1)}]
 
-  # Stack each register's bits from the band's middle, north to south
-  set top [row_floor [expr {$band_uy - ($band_height - $most_bits * $row_height) / 2}]]
+  # Stack each register's bits from the middle of the band, north to south
+  set top [row_floor [expr {($band_uy + $band_ly + $most_bits * $row_height) / 2}]]
   set x [expr {$tile_lx + $gap}]
   dict for {stage columns} $stages {
     foreach column $columns {
@@ -196,18 +216,6 @@ dict for {lane registers} $lanes {
     set x [expr {$x + $gap}]
   }
 }
-
-# Place the curve broadcast north of the bands, bit order west to east
-set index 0
-foreach entry $broadcast {
-  lassign $entry register bit inst
-  set x [expr {$array_lx + ($index % $per_row) * $broadcast_pitch}]
-  set y [expr {[row_floor $broadcast_top] - (1 + $index / $per_row) * $row_height}]
-  lassign [place_on_row $inst $x $y] site_x site_y
-  puts $report [format "%-4s %-2s %-2s %-12s %-4d %10.3f %10.3f  %s" \
-    - - - $register $bit $site_x $site_y [$inst getName]]
-  incr index
-}
 close $report
 
 # Summary
@@ -218,7 +226,6 @@ puts [format "lane registers: %d lanes, %d flops, widest tile %.2f um of columns
 dict for {register -} [dict get $lanes 0] {
   puts [format "  %-12s %2d bits" $register [llength [dict get $register_bits "0 $register"]]]
 }
-puts [format "curve broadcast: %d flops in %d rows" [llength $broadcast] $broadcast_rows]
 puts "sites in $layout_dir/slice_sites.rpt"
 
 write_db $layout_dir/4_slices.odb
