@@ -11,6 +11,12 @@ endef
 # Simulator
 SIMULATE = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed 1
 
+# Simulator for the project's own checks, as $(call check_simulate,TOP)
+# Registers and memories start at X. Netlists add CHECK_NETLIST_OPTIONS, which
+# run the kit's cell models without their timing blocks.
+check_simulate = poppy sim --top $(1) --timescale $(BENCH_TIMESCALE) --seed 1
+CHECK_NETLIST_OPTIONS = -nospecify
+
 # Place and route
 ROUTER = laypnr -no_init -no_splash -exit
 
