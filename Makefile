@@ -110,7 +110,7 @@ SCAN_ENABLES := scan_en
 
 equiv: $(EQUIV_DIR)/passed
 
-$(EQUIV_DIR)/inputs.stamp: FORCE
+$(EQUIV_DIR)/inputs.stamp: $(EQUIV_NETLIST) FORCE
 	@scripts/stamp $@ $(EQUIV_NETLIST) $(DESIGN_FILES) tools/equiv.yaml tools/tools.mk scripts/drop_output.py
 
 $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp $(EQUIV_NETLIST) $(SYNTH_NETLIST)
