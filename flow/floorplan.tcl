@@ -57,9 +57,10 @@ set x [expr {$core_ux - $width(u_lvl_b)}]
 set location(u_lvl_b) [list $x south R0]
 set location(u_lvl_a) [list $x [list above u_lvl_b] R0]
 
-# Level-2 memory in the north band, beside the output corner
-set output_corner 20.0
-set location(u_lvl_c) [list [expr {$core_ux - $output_corner - $width(u_lvl_c)}] north R0]
+# Level-2 memory in the north band, a channel west of the level-1 column
+# The corner above u_lvl_a keeps the output registers, whatever the core height.
+set x [expr {$core_ux - $width(u_lvl_a) - $channel - $width(u_lvl_c)}]
+set location(u_lvl_c) [list $x north R0]
 
 # Place on the M4 track grid
 # The macro pins sit 0.060 um above a multiple of 0.048 um from the origin, so the
