@@ -109,7 +109,7 @@ module scan_shift_tb;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
       if ($isunknown(chain_words[chain]))
         fail($sformatf("%s has no entry for chain %0d", chain_file, chain));
-      length[chain] = chain_words[chain][11:0];
+      length[chain] = int'(chain_words[chain][11:0]);
       inverted[chain] = chain_words[chain][12];
       if (length[chain] == 0)
         fail($sformatf("chain %0d holds no flops", chain));
@@ -129,7 +129,7 @@ module scan_shift_tb;
     reported = 0;
     for (cycle = 1; cycle <= cycles; cycle = cycle + 1) begin
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-        scan_in[chain] = $urandom % 2;
+        scan_in[chain] = 1'($urandom);
         sent[chain][cycle] = scan_in[chain];
       end
       @(posedge clk);
