@@ -99,6 +99,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 # Layout stages
 -include flow/layout.mk
 
+# Project checks
+-include scripts/checks.mk
+
 # Equivalence
 # The last netlist of the flow is proved, or the synthesized one while no
 # placement exists.
@@ -127,8 +130,11 @@ early: $(EARLY_INPUT)
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
+# The whole run also takes the project's own checks, and fails if either fails.
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Continuous integration
 CI_STEPS := model-test signoff-ci synth place equiv early floorplan-check
