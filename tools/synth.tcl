@@ -18,6 +18,11 @@ set_dont_use {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 # Read the RTL
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
+# Keep every module for a split of the cells by module
+if {$::env(SYNTH_BY_MODULE) ne ""} {
+  set_keep_hierarchy -all
+}
+
 # Keep registers by name and polarity
 # Sign-off pairs the netlist with the RTL register by register, so constant,
 # equal and complementary registers must all stay as written.
@@ -48,6 +53,7 @@ synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
+report_cell_usage > $out_dir/modules.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 
 # Count cells, flops and areas

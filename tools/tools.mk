@@ -4,7 +4,7 @@
 define synthesize
 env TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(DESIGN_FILES)" SYNTH_LIBERTY="$(LIBERTY)" \
   SYNTH_SDC=$(FUNC_SDC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_RESETS="$(SYNTH_RESETS)" \
-  SYNTH_THREADS=$(THREADS) \
+  SYNTH_THREADS=$(THREADS) SYNTH_BY_MODULE=$(SYNTH_BY_MODULE) \
   gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 endef
 
