@@ -216,19 +216,20 @@ module xcheck_tb;
   endtask
 
   // Sequence
-  // +resets=core or +resets=axil resets one domain from X and leaves the other at X, unjudged.
+  // Both resets are asserted from the start. +resets=core or +resets=axil then
+  // releases only that one and holds the other domain in reset to the end.
   string resets;
 
   initial begin
     if (!$value$plusargs("resets=%s", resets))
       resets = "both";
     $display("xcheck: resets=%s, clk %0.3f ns, design starts at X", resets, clk_period_ns);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    $display("xcheck: both resets asserted at cycle 0");
+    idle(RESET_CYCLES);
     case (resets)
       "both": begin
-        rst_n = 1'b0;
-        axil_rst_n = 1'b0;
-        $display("xcheck: both resets asserted at cycle 0");
-        idle(RESET_CYCLES);
         rst_n = 1'b1;
         axil_rst_n = 1'b1;
         $display("xcheck: both resets released at cycle %0d", cycle);
@@ -239,23 +240,15 @@ module xcheck_tb;
         idle(IDLE_CYCLES);
       end
       "core": begin
-        rst_n = 1'b0;
-        axil_rst_n = 1'b1;
-        $display("xcheck: rst_n asserted at cycle 0, axil_rst_n never");
-        idle(RESET_CYCLES);
         rst_n = 1'b1;
-        $display("xcheck: rst_n released at cycle %0d", cycle);
+        $display("xcheck: rst_n released at cycle %0d, axil_rst_n held", cycle);
         idle(IDLE_CYCLES);
         pulse_core(LONE_RESET_CYCLES);
         idle(IDLE_CYCLES);
       end
       "axil": begin
-        rst_n = 1'b1;
-        axil_rst_n = 1'b0;
-        $display("xcheck: axil_rst_n asserted at cycle 0, rst_n never");
-        idle(RESET_CYCLES);
         axil_rst_n = 1'b1;
-        $display("xcheck: axil_rst_n released at cycle %0d", cycle);
+        $display("xcheck: axil_rst_n released at cycle %0d, rst_n held", cycle);
         idle(IDLE_CYCLES);
         pulse_axil(LONE_RESET_CYCLES);
         idle(IDLE_CYCLES);
@@ -268,9 +261,9 @@ module xcheck_tb;
     endcase
 
     // Verdict
-    if (resets != "axil" && !core_known)
+    if (!core_known)
       report("the core reset never acted");
-    if (resets != "core" && !axil_known)
+    if (!axil_known)
       report("the AXI4-Lite reset never acted");
     $display("xcheck: %0d cycles, %0d failures", cycle, failures);
     if (failures > 0) begin
