@@ -53,18 +53,22 @@ proc by_stage {a b} {
 
 # Engine array between the west block and the level-1 memories
 # The strip beside u_lvl_a and u_lvl_b keeps their pin registers and hold buffers.
+# The bands hang from the north band, where the curve tables feed the broadcast.
 set memory_strip 12.0
 set halo 1.0
+set band_height 13.0
 lassign [macro_box [dict get $macro_inst u_win0]] - - - win_uy
 lassign [macro_box [dict get $macro_inst u_dly2]] - - dly_ux dly_uy
 lassign [macro_box [dict get $macro_inst u_lvl_a]] lvl_lx
 lassign [macro_box [dict get $macro_inst u_lvl_c]] - lvl_c_ly
 set array_lx [expr {$dly_ux + $halo}]
 set array_ux [expr {$lvl_lx - $halo - $memory_strip}]
-set array_ly [expr {$win_uy + $halo}]
 set array_uy [expr {min($dly_uy, $lvl_c_ly - $halo)}]
+set array_ly [expr {$array_uy - 5 * $band_height}]
+if {$array_ly < $win_uy + $halo} {
+  error [format "five bands of %.1f um reach below the top of u_win0" $band_height]
+}
 set tile_width [expr {($array_ux - $array_lx) / 5}]
-set band_height [expr {($array_uy - $array_ly) / 5}]
 
 # Index the rows and what already stands on them
 set site [[lindex [$block getRows] 0] getSite]
