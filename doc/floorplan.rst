@@ -1,0 +1,246 @@
+Callanderine-LTM floorplan
+==========================
+
+Callanderine-LTM is a flat ASAP7 hard macro whose seven SRAM macros fill about
+40% of the core, so the macros decide the arrangement. The pixel path runs
+from the west edge through the delay line and the remap engine to the level
+memories and the output on the east edge. The control port sits on the north
+edge above the register file and the curve tables, and the scan ports sit on
+the south edge. This page gives the outline and how it is derived, where each
+macro and pin is placed, the power grid, and how the flow places the lane
+registers and stitches the scan chains.
+
+Outline
+-------
+
+The core is a rectangle with its height 1.25 times its width, sized so that
+the scan-inserted netlist and its macros fill 53% of it:
+
+.. code-block:: text
+
+   core area = (cell area + scan growth + macro area) / 0.53
+
+The scan growth is the area that every ``DFFHQNx*`` flop gains when it is
+swapped for the ``SDFHx*`` of the same drive. The macros add up to
+15,076.6 um2:
+
+==================  =====  ================  ==========
+macro               count  size (um)         area (um2)
+==================  =====  ================  ==========
+fakeram7_2048x39    3      20.33 x 166.60    10,160.9
+fakeram_256x128     3      16.72 x 84.00     4,213.4
+fakeram_256x64      1      16.72 x 42.00     702.2
+==================  =====  ================  ==========
+
+A row is 0.27 um tall and a site 0.054 um wide. A core of ``n`` rows that is
+``4 n`` sites wide is 0.216 ``n`` by 0.27 ``n`` um, which is exactly 1.25 times
+as tall as wide, so ``n`` is the smallest row count whose area reaches the
+target. The die adds 20 sites (1.08 um) at each side and 5 rows (1.35 um) at
+the bottom and the top, so the die has the same aspect as the core.
+
+The outline is derived once by ``flow/size_outline.tcl`` and written into
+``flow/outline.tcl``, which is committed at RTL freeze and read by every later
+run. Until then ``make outline`` derives it again from the current netlist.
+The derivation for the current netlist is in `Current figures`_.
+
+Macros
+------
+
+Every macro is upright (R0 or MY), because its pins are small M4 shapes along
+one long edge. In R0 the pins face west and in MY they face east. Every pin
+edge faces either the core or a register channel. A channel is 14 um of rows
+between two 1 um halos, and one site on each side lets the row cut snap, so
+the gap between the two macros is 16.108 um. Rows narrower than 14 um beside a
+macro would get no taps.
+
+========  ======  ==============================================================
+macro     orient  position
+========  ======  ==============================================================
+u_dly0    MY      against the west and south edges, pins east into channel 1
+u_dly1    R0      east of channel 1, pins west into channel 1
+u_dly2    MY      back to back with ``u_dly1``, pins east into channel 2
+u_win0    MY      east of channel 2 at the south edge, pins east into the engine
+u_lvl_b   R0      against the east and south edges, pins west
+u_lvl_a   R0      on top of ``u_lvl_b`` against the east edge, pins west
+u_lvl_c   R0      against the north edge, a channel west of ``u_lvl_a``, pins west
+========  ======  ==============================================================
+
+The west block is three delay macros and two channels, 93.2 um wide and
+166.6 um tall. The band north of it holds the input registers and the pyramid
+builder. The register file and the curve tables sit in the north band under
+the control pins. ``u_lvl_c`` stands in the same band, a full channel west of
+the level-1 column, so that the corner above ``u_lvl_a`` stays free for the
+output registers and no narrow gap opens between the two whatever the core
+height.
+
+Each macro origin steps by the M4 pitch of 0.048 um, so that its pins lie on
+M4 tracks, and is rounded into the core. The rows under each macro and 1 um
+around it are cut, so no cell stands in a halo. The macros obstruct M1 to M4
+only, so signals and the M5 and M6 straps cross them.
+
+Pins
+----
+
+Every signal pin is on M4 (west and east edges) or M5 (north and south
+edges), so no signal pin lies above M7.
+
+===============================================  ======  ==========================================
+ports                                            edge    span
+===============================================  ======  ==========================================
+``s_axis_*``                                     west    north of the delay macros
+``m_axis_*``                                     east    north of ``u_lvl_a``
+``s_axil_*``, ``clk``, ``axil_clk``, ``rst_n``,  north   whole edge
+``axil_rst_n``
+``scan_in[i]``, ``scan_out[i]``, ``scan_en``     south   pairs at 1/32 of the core width each
+===============================================  ======  ==========================================
+
+The pin placer puts the west, east and north pins against the placed cells.
+The scan pins are fixed by the floorplan, ``scan_in[i]`` and ``scan_out[i]``
+1 um apart in the middle of slot ``i``, so that the stitch can give each chain
+a strip of the core.
+
+Power grid
+----------
+
+The grid is one domain (VDD and VSS). Each layer carries a VDD and VSS pair
+at the pitch given.
+
+=====  ==========  ==========  ============  ==========  ===========
+layer  direction   width (um)  spacing (um)  pitch (um)  offset (um)
+=====  ==========  ==========  ============  ==========  ===========
+M1     rails       0.018                     row pitch
+M2     rails       0.018                     row pitch
+M5     vertical    0.120       0.072         10.8        2.7
+M6     horizontal  0.288       0.096         10.8        2.7
+M7     vertical    0.544       0.096         21.6        5.4
+M8     horizontal  1.600       1.000         43.2        10.8
+M9     vertical    1.600       1.000         43.2        10.8
+=====  ==========  ==========  ============  ==========  ===========
+
+The block's supply pins are the M9 straps. A macro grid adds M5 straps at
+5.4 um over each macro, with vias down to its M4 supply rails and up to the
+core's M6 straps. The V6 cuts are spread to a pitch of 0.078 um and the V8
+cuts to 0.114 um, because the default via arrays break the deck's spacing.
+
+Taps (``TAPCELL_ASAP7_75t_L``) are inserted at a distance of 25 um, with one
+at both ends of every row segment, so no site lies more than 25 um from a tap
+in its own row, inside the kit's 30 um.
+
+Scan
+----
+
+After the floorplan every ``DFFHQNx*`` is replaced by the ``SDFHx*`` of the
+same drive. ``SE`` goes to ``scan_en`` and ``SI`` to a tie cell until the
+stitch. ``SDFH`` has only ``QN``, so every chain inverts at each flop.
+
+After global placement the flops are sorted by the clock port that their
+clock pin traces back to (``clk`` or ``axil_clk``). The 32 chains are shared
+out so that each domain has enough chains of at most 500 flops and the longest
+chain is as short as possible. Each domain is cut into strips by x, one strip
+a chain, and each chain runs north through the west half of its strip and
+back south through the east half. Chains are matched to the scan pins from
+west to east. A flop that samples a port directly, such as a reset
+synchronizer's first stage, never ends a chain. The tie cells that held
+``scan_out`` low are replaced by the last flop of each chain.
+``build/layout/scan_chains.rpt`` lists every chain.
+
+Lane registers
+--------------
+
+``flow/place_slices.tcl`` places the registers of the 25 remap lanes before
+global placement, and global placement puts the rest of the logic around
+them. It finds them by name under the engine's generate loop ``lane[k]``:
+``window_q``, ``r1_*``, ``r2_*`` and ``r3_*``.
+
+The engine array spans the width between the west block and a 12 um strip
+kept free beside ``u_lvl_a`` and ``u_lvl_b`` for their pin registers and hold
+buffers. It holds five row bands of five tiles, each band 13 um tall, hung from
+the bottom of the north band, where the curve tables feed the broadcast. Lane
+``k`` has its tile in band ``u = k div 5`` counted from the north and column
+``v = k mod 5`` counted from the west, as the 5x5 window is laid out. Bands
+stretched over the whole height of the strip lost about 9 ps of mean slack
+over three placements (see the run record in ``runs/``).
+
+Within a tile each register is one column with bit 0 at the top and its bits
+stacked north to south, so every bit of a lane shares one row with the same
+bit of the other stages. The stages follow the data from west to east
+(``window_q``, R1, R2, R3), columns of one stage stand side by side, and the
+free width of the tile is shared out between the stages for their logic. The
+curve broadcast register and the R2 center copy stand in rows across the top
+of the first band they serve, so with one copy they lie north of all bands.
+
+The registers are legal on their rows and marked FIRM, so that global
+placement and legalization keep them and later steps can release them.
+``build/layout/slice_sites.rpt`` gives every register's site.
+
+Running the flow
+----------------
+
+Each stage reads the previous stage's database and writes its own ``.odb``
+and ``.def`` under ``build/layout/``.
+
+========================  ==============  ==================================================
+target                    script          result
+========================  ==============  ==================================================
+``make outline``          size_outline    ``flow/outline.tcl`` (before RTL freeze only)
+``make floorplan``        floorplan       die, rows, macros, pins
+``make power-grid``       power_grid      taps and the grid
+``make scan-swap``        scan_swap       SDFH flops on ``scan_en`` and a tie
+``make slices``           place_slices    lane registers, ``slice_sites.rpt``
+``make place``            place           placed design, chains, timing, congestion
+``make place-picture``    picture         ``build/layout/place.png``
+``make floorplan-check``  (CI check)      the rules below on the floorplan and the placement
+========================  ==============  ==================================================
+
+The place stage runs global placement once without pins, places the pins,
+and runs timing-driven global placement. It stitches the chains, repairs slew
+and load, legalizes, and writes ``5_place.odb``, ``5_place.def`` and
+``5_place.v`` (without taps). It then reports timing at the slow corner from
+placement parasitics with the ``func`` constraints (worst paths in
+``build/layout/reports/place_worst_paths.rpt``) and runs global routing on M2
+to M7 for the congestion report.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` reads a DEF and fails on any of these rules.
+CI runs it on the floorplan and on the placed design, then makes it reject two
+bad inputs (a rotated macro and a pin moved to the wrong edge), which
+``tests/check_floorplan_bad_inputs.py`` writes from the placed DEF.
+
+==========================  =========================================================
+rule                        limit
+==========================  =========================================================
+outline aspect              die and core 1.25 within 0.002
+utilization                 53% within 1.5 points at the floorplan
+macros                      R0 or MY, inside the core, on the manufacturing grid
+halos                       no cell within 1 um of a macro
+gaps between macros         14 um of rows or more, else no cell in the gap
+pin sides                   as in `Pins`_, every pin placed
+layers                      no signal pin above M7, no routing setting above M7
+scan chains                 32 chains, every scan flop in one, at most 500 flops each,
+                            each within one clock domain, each ending on ``scan_out``
+==========================  =========================================================
+
+Current figures
+---------------
+
+For the netlist of 38,236 cells and 8,488 flops the derivation gives:
+
+=========================  ==============================
+quantity                   value
+=========================  ==============================
+cell area                  5,715.2 um2
+scan growth                618.8 um2
+macro area                 15,076.6 um2
+core area at 53%           40,397.3 um2
+core                       179.928 x 224.910 um, 833 rows
+die                        182.088 x 227.610 um
+utilization                52.91%
+engine array               79.18 to 151.29 um by 102.99 to 167.99 um
+lane tile                  14.42 x 13.00 um
+=========================  ==============================
+
+The RTL is not frozen yet, so ``flow/outline.tcl`` is not committed and each
+run derives it from its netlist. The placement and timing figures of each run
+are recorded in ``runs/``.
