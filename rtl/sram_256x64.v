@@ -1,0 +1,82 @@
+// Level-2 macro wrapper
+module sram_256x64 #(
+  parameter PORTS = 7
+) (
+  input  wire                clk,
+  input  wire                rst_n,
+  input  wire [PORTS-1:0]    request,
+  input  wire [PORTS-1:0]    write,
+  input  wire [PORTS*8-1:0]  address,
+  input  wire [PORTS*64-1:0] write_data,
+  output reg  [63:0]         read_data
+);
+
+  // Select the requesting port
+  reg        select_write;
+  reg [7:0]  select_address;
+  reg [63:0] select_data;
+  integer    port;
+
+  always @(*) begin
+    select_write   = 1'b0;
+    select_address = 8'd0;
+    select_data    = 64'd0;
+    for (port = 0; port < PORTS; port = port + 1) begin
+      if (request[port]) begin
+        select_write   = select_write | write[port];
+        select_address = select_address | address[port*8 +: 8];
+        select_data    = select_data | write_data[port*64 +: 64];
+      end
+    end
+  end
+
+  // Register the macro inputs
+  reg        enable_q;
+  reg        write_q;
+  reg        read_q;
+  reg [7:0]  address_q;
+  reg [63:0] data_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+      read_q   <= 1'b0;
+    end else begin
+      enable_q <= |request;
+      write_q  <= select_write;
+      read_q   <= enable_q & ~write_q;
+    end
+    address_q <= select_address;
+    data_q    <= select_data;
+  end
+
+  // Instantiate the macro
+  wire [63:0] macro_out;
+
+  fakeram_256x64 u_lvl_c (
+    .rd_out  (macro_out),
+    .addr_in (address_q),
+    .we_in   (write_q),
+    .wd_in   (data_q),
+    .clk     (clk),
+    .ce_in   (enable_q)
+  );
+
+  // Capture the read data
+  // The macro output is valid only in the cycle after a read, so the
+  // register loads then and holds until the next read returns.
+  always @(posedge clk) begin
+    if (read_q)
+      read_data <= macro_out;
+  end
+
+  // Check one access a cycle
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((request & (request - 1'b1)) == 0)
+        else $error("sram_256x64: ports %b request in one cycle", request);
+    end
+  end
+
+endmodule
