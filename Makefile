@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all cases model-test bench synth equiv early signoff-ci signoff ci FORCE
+.PHONY: all design-files cases model-test bench synth equiv early signoff-ci signoff ci FORCE
 
 all: synth
 
@@ -38,6 +38,10 @@ LIBERTY := $(CELL_LIBERTY) $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
 build/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
+
+# RTL list
+design-files:
+	python3 scripts/rtl_order.py
 
 # Test cases
 cases: build/cases/done
@@ -137,7 +141,7 @@ signoff:
 	exit $$status
 
 # Continuous integration
-CI_STEPS := model-test signoff-ci synth place equiv early floorplan-check
+CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check
 
 ci:
 	@passed=0; \

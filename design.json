@@ -2,15 +2,33 @@
   "top": "callanderine_ltm",
   "files": [
     "rtl/axil_slave.v",
+    "rtl/axis_rx.v",
+    "rtl/axis_tx.v",
     "rtl/blur_tree.v",
     "rtl/clock_gate.v",
+    "rtl/coef_store.v",
     "rtl/coef_unit.v",
     "rtl/ctrl_regs.v",
     "rtl/curve_select.v",
     "rtl/curve_table.v",
+    "rtl/expand_level.v",
+    "rtl/collapse.v",
+    "rtl/frame_ctrl.v",
+    "rtl/level_scheduler.v",
+    "rtl/reduce_level.v",
+    "rtl/pyramid_builder.v",
     "rtl/remap_lane.v",
     "rtl/remap_engine.v",
-    "rtl/reset_sync.v"
+    "rtl/reset_sync.v",
+    "rtl/sliding_window.v",
+    "rtl/sram_2048x39.v",
+    "rtl/delay_line.v",
+    "rtl/sram_256x128.v",
+    "rtl/level1_memory.v",
+    "rtl/sram_256x64.v",
+    "rtl/level2_memory.v",
+    "rtl/window_gen.v",
+    "rtl/callanderine_ltm.v"
   ],
   "inc": [],
   "clocks": [
@@ -27,7 +45,16 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": null,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=curves",
+      "+test=bypass",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=axil"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ltm_model.py",
