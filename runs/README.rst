@@ -1,0 +1,16 @@
+Runs
+====
+
+This table lists every run that decided something. Each has a record beside
+this file. Slack is at the slow corner with the ``func`` constraints, in ps,
+and a dash means that the stage does not give the figure.
+
+=================================  ==================  =======  =======  =====  ===========  ===  ==============================
+record                             stage reached       WNS      TNS      hold   overflow     DRC  area
+=================================  ==================  =======  =======  =====  ===========  ===  ==============================
+``trial_synthesis.rst``            synthesis           0        \-       \-     \-           \-   5,725.6 um2 cells, 38,340 cells
+``place_first_netlist.rst``        global placement    -4.7     -11.6    \-     6 tracks     \-   53.9% of a 40,468 um2 core
+=================================  ==================  =======  =======  =====  ===========  ===  ==============================
+
+The WNS of synthesis is its own estimate of the layout. Hold is not timed
+before the clock tree is built.
