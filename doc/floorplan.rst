@@ -192,6 +192,11 @@ target                    script          result
 ``make floorplan-check``  (CI check)      the rules below on the floorplan and the placement
 ========================  ==============  ==================================================
 
+Every stage stops with an error on what CI must not pass: a query in the
+SDC that matches nothing, a macro that is rotated or leaves the core, a supply
+pin off its net, and, once the chains are stitched, an unconstrained endpoint
+or an unclocked register.
+
 The place stage runs global placement once without pins, places the pins,
 and runs timing-driven global placement. It stitches the chains, repairs slew
 and load, legalizes, and writes ``5_place.odb``, ``5_place.def`` and

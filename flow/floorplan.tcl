@@ -1,9 +1,10 @@
 # Floorplan
 
 source flow/platform.tcl
+source flow/checks.tcl
 read_verilog $::env(NETLIST)
 link_design callanderine_ltm
-read_sdc $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC)
 source $::env(OUTLINE)
 
 # Size the die around the core
@@ -78,6 +79,8 @@ foreach name {u_dly0 u_dly1 u_dly2 u_win0 u_lvl_b u_lvl_a u_lvl_c} {
   puts [format "%-8s %-18s %-3s %8.3f %8.3f %8.3f %8.3f" $name [[$inst getMaster] getName] \
     [$inst getOrient] {*}[macro_box $inst]]
 }
+
+check_macros $block
 
 # Cut rows under the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -14,7 +14,7 @@ OPENROAD ?= openroad
 
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) OUTLINE=$(OUTLINE) \
   LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
-LAYOUT_COMMON := flow/platform.tcl flow/layout_views.tcl flow/macros.tcl flow/layout.mk
+LAYOUT_COMMON := flow/platform.tcl flow/layout_views.tcl flow/macros.tcl flow/checks.tcl flow/layout.mk
 
 # Run one stage script, keeping its log
 define layout_stage

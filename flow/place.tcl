@@ -1,8 +1,9 @@
 # Global placement, scan stitch and placed timing
 
 source flow/platform.tcl
+source flow/checks.tcl
 read_db $layout_dir/4_slices.odb
-read_sdc $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC)
 source $platform/setRC.tcl
 source flow/macros.tcl
 set block [ord::get_db_block]
@@ -26,6 +27,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Connect the new buffers, then check supplies and constraints
+global_connect
+check_supplies $block
+check_macros $block
+check_constraints
 
 # Write the placed design, the netlist without taps
 write_db $layout_dir/5_place.odb

@@ -1,6 +1,7 @@
 # Power grid and taps
 
 source flow/platform.tcl
+source flow/checks.tcl
 read_db $layout_dir/1_floorplan.odb
 set block [ord::get_db_block]
 
@@ -50,6 +51,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+check_supplies $block
 
 write_db $layout_dir/2_power_grid.odb
 write_def $layout_dir/2_power_grid.def
