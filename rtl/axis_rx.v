@@ -8,7 +8,7 @@ module axis_rx (
   input  wire        s_axis_tuser,
   input  wire        s_axis_tlast,
 
-  input  wire        frame_start,
+  input  wire        frame_first,
   input  wire        frame_busy,
   input  wire [9:0]  cycle,
   input  wire        input_row,
@@ -21,9 +21,9 @@ module axis_rx (
 );
 
   // Register the pins
-  // The in-flight flag is BUSY as seen at the edge that samples the pins.
+  // The in-flight flag is BUSY as seen at the edge that samples the pins,
+  // and the first pixel of a frame is marked by frame_first.
   reg        valid_q;
-  reg        first_q;
   reg        in_flight_q;
   reg [11:0] data_q;
   reg        user_q;
@@ -32,11 +32,9 @@ module axis_rx (
   always @(posedge clk) begin
     if (!rst_n) begin
       valid_q     <= 1'b0;
-      first_q     <= 1'b0;
       in_flight_q <= 1'b0;
     end else begin
       valid_q     <= s_axis_tvalid;
-      first_q     <= frame_start;
       in_flight_q <= frame_busy;
     end
     data_q <= s_axis_tdata[11:0];
@@ -45,7 +43,7 @@ module axis_rx (
   end
 
   // Check the pixel cadence
-  wire expected      = first_q | (in_flight_q & input_row & ~cycle[0]);
+  wire expected      = frame_first | (in_flight_q & input_row & ~cycle[0]);
   wire last_expected = cycle == 10'd1022;
 
   always @(posedge clk) begin

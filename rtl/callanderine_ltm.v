@@ -153,6 +153,7 @@ module callanderine_ltm #(
 
   // Control the frame and take the pixels
   wire        frame_start;
+  wire        frame_first;
   wire [9:0]  cycle;
   wire [12:0] slot;
   wire [11:0] height;
@@ -179,6 +180,7 @@ module callanderine_ltm #(
     .tuser_error          (tuser_error),
     .extra_pixel          (extra_pixel),
     .frame_start          (frame_start),
+    .frame_first          (frame_first),
     .frame_busy           (frame_busy),
     .cycle                (cycle),
     .slot                 (slot),
@@ -195,7 +197,7 @@ module callanderine_ltm #(
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
-    .frame_start   (frame_start),
+    .frame_first   (frame_first),
     .frame_busy    (frame_busy),
     .cycle         (cycle),
     .input_row     (input_row),
@@ -250,7 +252,7 @@ module callanderine_ltm #(
   level_scheduler u_level_scheduler (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .frame_start    (frame_start),
+    .frame_first    (frame_first),
     .frame_busy     (frame_busy),
     .cycle          (cycle),
     .slot           (slot),
@@ -299,8 +301,8 @@ module callanderine_ltm #(
   // Delay the input and build the pyramid
   wire [59:0] g0_taps;
   wire [11:0] window_pixel;
-  wire [59:0] g1_ring_taps;
-  wire [59:0] g2_ring_taps;
+  wire [59:0] g2_taps;
+  wire [59:0] g3_taps;
   wire [11:0] g1_value;
   wire [11:0] g2_value;
   wire [11:0] g3_value;
@@ -329,12 +331,8 @@ module callanderine_ltm #(
     .cycle        (cycle),
     .g0_taps      (g0_taps),
     .g1_tap0_live (g1_tap0_live),
-    .g1_ring_taps (g1_ring_taps),
-    .g2_tap0_live (g2_tap0_live),
-    .g2_tap4_live (g2_tap4_live),
-    .g2_ring_taps (g2_ring_taps),
-    .g3_tap0_live (g3_tap0_live),
-    .g3_tap4_live (g3_tap4_live),
+    .g2_taps      (g2_taps),
+    .g3_taps      (g3_taps),
     .g1_value     (g1_value),
     .g2_value     (g2_value),
     .g3_value     (g3_value)
@@ -359,6 +357,8 @@ module callanderine_ltm #(
     .g1_write_field     (g1_write_field),
     .g2_build     (g2_build),
     .g2_tap_field (g2_tap_field),
+    .g2_tap0_live (g2_tap0_live),
+    .g2_tap4_live (g2_tap4_live),
     .o1_write     (o1_write),
     .l1_window    (o1_write),
     .l1_tap_field (l1_tap_field),
@@ -368,7 +368,7 @@ module callanderine_ltm #(
     .g1_value     (g1_value),
     .o1_value     (o1_value),
     .o2_value     (o2_value),
-    .g2_taps      (g1_ring_taps),
+    .g2_taps      (g2_taps),
     .l1_column    (l1_column),
     .o2_rows      (o2_rows),
     .o1_rows      (o1_rows)
@@ -383,6 +383,8 @@ module callanderine_ltm #(
     .g2_write_slot       (g2_write_slot),
     .g3_build      (g3_build),
     .g3_tap_slot   (g3_tap_slot),
+    .g3_tap0_live  (g3_tap0_live),
+    .g3_tap4_live  (g3_tap4_live),
     .g3_write_slot       (g3_write_slot),
     .l2_window     (l2_window),
     .l2_tap_slot   (l2_tap_slot),
@@ -391,7 +393,7 @@ module callanderine_ltm #(
     .o3_plus_live  (o3_plus_live),
     .g2_value      (g2_value),
     .g3_value      (g3_value),
-    .g3_taps       (g2_ring_taps),
+    .g3_taps       (g3_taps),
     .l2_column     (l2_column),
     .o3_rows       (o3_rows)
   );

@@ -28,6 +28,19 @@ module collapse (
   output reg  [11:0]        center
 );
 
+  // Pick the expanded columns by local copies of the cycle bits
+  // Each copy is taken a cycle ahead of the add that uses it, which keeps
+  // the shared cycle counter off the adders.
+  reg pick_level2_odd;
+  reg pick_level1_even;
+  reg pick_level0_odd;
+
+  always @(posedge clk) begin
+    pick_level2_odd  <= cycle[3];
+    pick_level1_even <= cycle[2];
+    pick_level0_odd  <= cycle[1] ^ cycle[0];
+  end
+
   // Latch the row selects before the first column of each level
   reg o3_pair_q;
   reg o3_minus_live_q;
@@ -72,7 +85,7 @@ module collapse (
     .odd_value    (level2_odd)
   );
 
-  wire signed [12:0] level2_expanded = cycle[3] ? level2_odd : level2_even;
+  wire signed [12:0] level2_expanded = pick_level2_odd ? level2_odd : level2_even;
 
   always @(posedge clk) begin
     if (cycle[2:0] == 3'd7)
@@ -99,7 +112,7 @@ module collapse (
     .odd_value    (level1_odd)
   );
 
-  wire signed [13:0] level1_expanded = cycle[2] ? level1_even : level1_odd;
+  wire signed [13:0] level1_expanded = pick_level1_even ? level1_even : level1_odd;
 
   always @(posedge clk) begin
     if (cycle[1:0] == 2'd1)
@@ -131,7 +144,7 @@ module collapse (
     .odd_value    (level0_odd)
   );
 
-  wire signed [14:0] level0_expanded = cycle[1] ? level0_odd : level0_even;
+  wire signed [14:0] level0_expanded = pick_level0_odd ? level0_odd : level0_even;
 
   always @(posedge clk) begin
     if (!cycle[0]) begin

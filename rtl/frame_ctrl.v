@@ -18,6 +18,7 @@ module frame_ctrl (
   input  wire        extra_pixel,
 
   output wire        frame_start,
+  output reg         frame_first,
   output reg         frame_busy,
   output reg  [9:0]  cycle,
   output reg  [12:0] slot,
@@ -36,7 +37,7 @@ module frame_ctrl (
 
   assign frame_start = rst_n & tuser_idle & height_legal;
 
-  // Frame state and settings
+  // Count the slots and cycles of the frame
   reg  [12:0] last_slot;
   wire        frame_end = slot == last_slot && cycle == 10'd254;
 
@@ -56,39 +57,62 @@ module frame_ctrl (
     end
   end
 
+  // Latch the settings of the frame
+  // The settings are registered every cycle, and the copy taken at the TUSER
+  // edge is latched one cycle later, so the pins drive only the counters.
+  reg [11:0] height_setting_q;
+  reg        enable_q;
+  reg        curves_ready_q;
+
+  always @(posedge clk) begin
+    height_setting_q <= frame_height_setting;
+    enable_q         <= ctrl_enable;
+    curves_ready_q   <= curves_ready;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      frame_first <= 1'b0;
+    else
+      frame_first <= frame_start;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       height    <= 12'd16;
       last_slot <= 13'd45;
       bypass    <= 1'b1;
-    end else if (frame_start) begin
-      height    <= frame_height_setting;
-      last_slot <= {1'b0, frame_height_setting} + 13'd29;
-      bypass    <= ~(ctrl_enable & curves_ready);
+    end else if (frame_first) begin
+      height    <= height_setting_q;
+      last_slot <= {1'b0, height_setting_q} + 13'd29;
+      bypass    <= ~(enable_q & curves_ready_q);
     end
   end
 
   assign input_row = slot < {1'b0, height};
 
-  // Sticky status
+  // Keep the sticky status
   // Every set reaches the register two edges after the pixel that causes
   // it, as the protocol errors do through the input registers. A clear
   // judged at that pixel's edge acts on the two following edges, so the
   // set of the same edge wins.
-  reg  [1:0] start_error;
-  reg  [1:0] start_error_delayed;
+  reg        height_error;
+  reg        height_error_delayed;
+  reg        curve_bypass;
   reg  [5:0] status_q;
-  wire [5:0] status_set = {start_error_delayed, extra_pixel, tuser_error, tlast_error, missing_pixel};
+  wire [5:0] status_set = {curve_bypass, height_error_delayed, extra_pixel, tuser_error, tlast_error, missing_pixel};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      start_error         <= 2'd0;
-      start_error_delayed <= 2'd0;
-      status_q            <= 6'd0;
+      height_error         <= 1'b0;
+      height_error_delayed <= 1'b0;
+      curve_bypass         <= 1'b0;
+      status_q             <= 6'd0;
     end else begin
-      start_error         <= {frame_start & ctrl_enable & ~curves_ready, tuser_idle & ~height_legal};
-      start_error_delayed <= start_error;
-      status_q            <= (status_q & ~status_clear) | status_set;
+      height_error         <= tuser_idle & ~height_legal;
+      height_error_delayed <= height_error;
+      curve_bypass         <= frame_first & enable_q & ~curves_ready_q;
+      status_q             <= (status_q & ~status_clear) | status_set;
     end
   end
 

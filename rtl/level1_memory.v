@@ -10,6 +10,8 @@ module level1_memory (
   input  wire [3:0]   g1_write_field,
   input  wire         g2_build,
   input  wire [19:0]  g2_tap_field,
+  input  wire         g2_tap0_live,
+  input  wire         g2_tap4_live,
   input  wire         o1_write,
   input  wire         l1_window,
   input  wire [19:0]  l1_tap_field,
@@ -42,6 +44,8 @@ module level1_memory (
   reg [3:0]  g1_write_field_q;
   reg        o1_write_q;
   reg [19:0] g2_tap_field_q;
+  reg        g2_tap0_live_q;
+  reg        g2_tap4_live_q;
   reg        o2_write_q;
   reg [1:0]  o2_write_slot_q;
 
@@ -62,8 +66,10 @@ module level1_memory (
         o2_write_q <= o2_write;
     end
     if (frame_busy && cycle == 10'd21) begin
-      g1_write_field_q     <= g1_write_field;
-      g2_tap_field_q <= g2_tap_field;
+      g1_write_field_q <= g1_write_field;
+      g2_tap_field_q   <= g2_tap_field;
+      g2_tap0_live_q   <= g2_tap0_live;
+      g2_tap4_live_q   <= g2_tap4_live;
     end
     if (frame_busy && cycle == 10'd84)
       o2_write_slot_q <= o2_write_slot;
@@ -144,13 +150,17 @@ module level1_memory (
   );
 
   // Capture the rows of the base read in cycle 4x + 22
+  // The outer G2 taps take the live G1 row instead where it is real, or
+  // where the top row mirrors onto it.
   integer tap;
 
   always @(posedge clk) begin
     if (cycle[1:0] == 2'd2) begin
-      for (tap = 0; tap < 5; tap = tap + 1)
+      for (tap = 1; tap < 4; tap = tap + 1)
         g2_taps[12*tap +: 12] <= ring_row(read_word[179:0], g2_tap_field_q[4*tap +: 4]);
-      o1_rows <= read_word[209:180];
+      g2_taps[11:0]  <= g2_tap0_live_q ? g1_value : ring_row(read_word[179:0], g2_tap_field_q[3:0]);
+      g2_taps[59:48] <= g2_tap4_live_q ? g1_value : ring_row(read_word[179:0], g2_tap_field_q[19:16]);
+      o1_rows        <= read_word[209:180];
     end
   end
 

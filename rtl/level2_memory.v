@@ -9,6 +9,8 @@ module level2_memory (
   input  wire [2:0]  g2_write_slot,
   input  wire        g3_build,
   input  wire [14:0] g3_tap_slot,
+  input  wire        g3_tap0_live,
+  input  wire        g3_tap4_live,
   input  wire [1:0]  g3_write_slot,
   input  wire        l2_window,
   input  wire [14:0] l2_tap_slot,
@@ -29,6 +31,8 @@ module level2_memory (
   reg [2:0]  g2_write_slot_q;
   reg        g3_build_q;
   reg [14:0] g3_tap_slot_q;
+  reg        g3_tap0_live_q;
+  reg        g3_tap4_live_q;
   reg        l2_window_q;
   reg        g3_write_q;
   reg [1:0]  g3_write_slot_q;
@@ -53,8 +57,11 @@ module level2_memory (
     end
     if (frame_busy && cycle == 10'd32)
       g2_write_slot_q <= g2_write_slot;
-    if (frame_busy && cycle == 10'd35)
-      g3_tap_slot_q <= g3_tap_slot;
+    if (frame_busy && cycle == 10'd35) begin
+      g3_tap_slot_q  <= g3_tap_slot;
+      g3_tap0_live_q <= g3_tap0_live;
+      g3_tap4_live_q <= g3_tap4_live;
+    end
     if (frame_busy && cycle == 10'd55)
       g3_write_slot_q <= g3_write_slot;
     if (frame_busy && cycle == 10'd56)
@@ -152,13 +159,18 @@ module level2_memory (
   endfunction
 
   // Capture the G3 taps from the reads of cycles 8x + 33 and 8x + 34
-  integer tap;
+  // The outer taps take the live G2 row instead where it is real, or where
+  // the top row mirrors onto it.
+  wire [4:0] tap_live = {g3_tap4_live_q, 3'd0, g3_tap0_live_q};
+  integer    tap;
 
   always @(posedge clk) begin
     for (tap = 0; tap < 5; tap = tap + 1) begin
-      if (cycle[2:0] == 3'd4 && g3_tap_slot_q[3*tap +: 3] < 3'd5)
+      if (cycle[2:0] == 3'd4 && tap_live[tap])
+        g3_taps[12*tap +: 12] <= g2_value;
+      else if (cycle[2:0] == 3'd4 && g3_tap_slot_q[3*tap +: 3] < 3'd5)
         g3_taps[12*tap +: 12] <= even_row(read_word, g3_tap_slot_q[3*tap +: 3]);
-      if (cycle[2:0] == 3'd5 && g3_tap_slot_q[3*tap +: 3] >= 3'd5)
+      else if (cycle[2:0] == 3'd5 && !tap_live[tap] && g3_tap_slot_q[3*tap +: 3] >= 3'd5)
         g3_taps[12*tap +: 12] <= odd_row(read_word, g3_tap_slot_q[3*tap +: 3]);
     end
   end

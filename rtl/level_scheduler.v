@@ -2,7 +2,7 @@
 module level_scheduler (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        frame_start,
+  input  wire        frame_first,
   input  wire        frame_busy,
   input  wire [9:0]  cycle,
   input  wire [12:0] slot,
@@ -137,7 +137,7 @@ module level_scheduler (
 
   always @(posedge clk) begin
     target <= slot + 13'd1;
-    if (frame_start)
+    if (frame_first)
       target_line <= 6'd1;
     else if (frame_busy && cycle == 10'd1023)
       target_line <= target_line == 6'd34 ? 6'd0 : target_line + 6'd1;
@@ -343,7 +343,8 @@ module level_scheduler (
 
   // Load the constants at the slot boundary
   // A frame starts with the constants of slot 0, in which only the first
-  // input row is written.
+  // input row is written. They are loaded at the end of the first cycle,
+  // which no stream of slot 0 uses.
   wire [5:0] line_g1_0 = next_line_g1[5:0];
   wire [5:0] line_g1_1 = next_line_g1[11:6];
   wire [5:0] line_g1_2 = next_line_g1[17:12];
@@ -364,8 +365,8 @@ module level_scheduler (
   wire boundary = frame_busy && cycle == 10'd1023;
 
   always @(posedge clk) begin
-    if (!rst_n || frame_start) begin
-      delay_write       <= frame_start;
+    if (!rst_n || frame_first) begin
+      delay_write       <= frame_first;
       delay_write_base  <= 11'd0;
       delay_fifth       <= 1'b0;
       delay_fifth_base  <= 11'd0;

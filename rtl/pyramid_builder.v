@@ -7,37 +7,20 @@ module pyramid_builder (
   input  wire [59:0] g0_taps,
   input  wire        g1_tap0_live,
 
-  input  wire [59:0] g1_ring_taps,
-  input  wire        g2_tap0_live,
-  input  wire        g2_tap4_live,
-
-  input  wire [59:0] g2_ring_taps,
-  input  wire        g3_tap0_live,
-  input  wire        g3_tap4_live,
+  input  wire [59:0] g2_taps,
+  input  wire [59:0] g3_taps,
 
   output wire [11:0] g1_value,
   output wire [11:0] g2_value,
   output wire [11:0] g3_value
 );
 
-  // Latch the live selects before the first column of each level
+  // Latch the live select before the first G0 column
   reg g1_tap0_live_q;
-  reg g2_tap0_live_q;
-  reg g2_tap4_live_q;
-  reg g3_tap0_live_q;
-  reg g3_tap4_live_q;
 
   always @(posedge clk) begin
     if (frame_busy && cycle == 10'd12)
       g1_tap0_live_q <= g1_tap0_live;
-    if (frame_busy && cycle == 10'd22) begin
-      g2_tap0_live_q <= g2_tap0_live;
-      g2_tap4_live_q <= g2_tap4_live;
-    end
-    if (frame_busy && cycle == 10'd37) begin
-      g3_tap0_live_q <= g3_tap0_live;
-      g3_tap4_live_q <= g3_tap4_live;
-    end
   end
 
   // Reduce G0 to G1, a column every two cycles from cycle 13
@@ -56,10 +39,7 @@ module pyramid_builder (
   );
 
   // Reduce G1 to G2, a column every four cycles from cycle 23
-  wire [59:0] g2_taps = {g2_tap4_live_q ? g1_value : g1_ring_taps[59:48],
-                         g1_ring_taps[47:12],
-                         g2_tap0_live_q ? g1_value : g1_ring_taps[11:0]};
-
+  // The level-1 memory has put the live G1 row into the taps.
   reduce_level u_reduce_g2 (
     .clk          (clk),
     .strobe       (frame_busy & cycle[1:0] == 2'd3),
@@ -71,10 +51,7 @@ module pyramid_builder (
   );
 
   // Reduce G2 to G3, a column every eight cycles from cycle 38
-  wire [59:0] g3_taps = {g3_tap4_live_q ? g2_value : g2_ring_taps[59:48],
-                         g2_ring_taps[47:12],
-                         g3_tap0_live_q ? g2_value : g2_ring_taps[11:0]};
-
+  // The level-2 memory has put the live G2 row into the taps.
   reduce_level u_reduce_g3 (
     .clk          (clk),
     .strobe       (frame_busy & cycle[2:0] == 3'd6),
