@@ -360,3 +360,60 @@ shift   both clocks 10 ns, ``scan_en`` = 1, clock gates enabled
 
 The scan chains hold at most 500 flops each, each chain within one clock
 domain, on ``scan_in[31:0]`` and ``scan_out[31:0]``.
+
+Pipeline offsets
+----------------
+
+Every unit works at fixed cycles of the line slot. Cycle ``c`` of slot ``s``
+is the clock cycle that starts at edge ``E0 + 1024 s + c``, and a unit that
+runs past cycle 1023 finishes its slot in the first cycles of the next one. A
+memory request made in cycle ``c`` reaches the macro at the end of cycle
+``c + 1``, and its read data is held in the wrapper's output register from
+cycle ``c + 3`` until the next read of that macro returns. The tables count
+columns ``x`` from 0 at each level's own width.
+
+=====================================  ==========  ==========================  =========================
+access                                 memory      request cycle               slots
+=====================================  ==========  ==========================  =========================
+input row write, word ``w``            delay line  ``6w + 5``                  ``0`` to ``H - 1``
+fifth G1 read, word ``w``              delay line  ``6w + 5``                  ``H``
+G1 tap read of phase ``p``, 1 to 4     delay line  ``6w + 5 + p``              even, ``2`` to ``H``
+level-0 window row, word ``w``         delay line  ``6w + 10``                 ``25`` to ``H + 28``
+window store read, word ``a``          ``u_win0``  ``4a + 14``                 ``25`` to ``H + 28``
+window store write, word ``a``         ``u_win0``  ``4a + 20``                 ``25`` to ``H + 28``
+base read, word ``x``                  level 1     ``4x + 19``                 ``2`` to ``H + 28``
+G1 write, word ``x``                   level 1     ``4x + 22``                 even, ``2`` to ``H``
+O1 write, word ``x``                   level 1     ``4x + 22``                 odd, ``27`` to ``H + 25``
+L1 window read, word ``x``             level 1     ``4x``                      odd, ``27`` to ``H + 25``
+O2 read and write, word ``2x``         level 1     ``8x + 85``, ``8x + 89``    ``4k + 22``
+even and odd word reads, column ``x``  level 2     ``8x + 33``, ``8x + 34``    ``4j + 6``
+G2 write, column ``x``                 level 2     ``8x + 36`` or ``8x + 37``  ``4j + 6``
+L2 window reads, column ``x``          level 2     ``8x + 54``, ``8x + 55``    ``4k + 22``
+G3 read and write, word ``4x + 1``     level 2     ``16x + 56``, ``16x + 59``  ``8r + 14``
+=====================================  ==========  ==========================  =========================
+
+On the level-1 word, the base read, the L1 window read, the O2 accesses and
+the row writes take cycles 3, 0, 1 and 2 modulo 4. A G1 or O1 write merges
+its row into the base read three cycles before it, and an O2 write merges
+into the O2 read four cycles before it, so the read-to-write windows of one
+word never overlap. The O1 rows of the output are taken from the base read,
+which in odd slots is the read of the O1 write. On the level-2 word the eight
+accesses of a column take eight different cycles modulo 8, and in a G3 slot
+without a G2 row the even and odd reads still run, as the G3 taps.
+
+==============================  ======================================
+value                           valid from cycle
+==============================  ======================================
+G1, G2 and G3 column ``x``      ``4x + 22``, ``8x + 36``, ``16x + 59``
+engine job of level 0, 1 and 2  ``2x + 24``, ``4x + 13``, ``8x + 79``
+L0, L1 and L2 at the collapse   ``2x + 32``, ``4x + 21``, ``8x + 87``
+O0, O1 and O2 column ``x``      ``2x + 33``, ``4x + 22``, ``8x + 88``
+output register, pixel ``x``    ``2x + 34``
+==============================  ======================================
+
+The next stage samples output pixel ``x`` of row ``y`` at edge
+``E0 + 1024 (y + 29) + 2x + 35``, so ``P`` is 35 and the latency is
+``29 * 1024 + 35`` = 29,731 cycles. The last memory access of a frame is the
+window store write of slot ``H + 28`` in its cycle 1040, and the next stage
+samples the last output pixel at edge ``E0 + 1024 (H + 29) + 33``, both well
+inside the 256 cycles of the flush.
