@@ -14,7 +14,6 @@ module callanderine_ltm_tb;
   localparam int MAX_HEIGHT = 32;
   localparam int CASE_PIXELS = MAX_HEIGHT * WIDTH;
   localparam int NEVER = 32'h3fff_ffff;
-  localparam int ERROR_LIMIT = 8;
   localparam int ACCESS_TIMEOUT = 2000;
 
   // Test cases
@@ -146,6 +145,7 @@ module callanderine_ltm_tb;
 
   // Run bookkeeping
   int error_count = 0;
+  int error_limit = 8;
   int watchdog_edges = 2000000;
   int pixels_checked = 0;
   int reads_checked = 0;
@@ -160,15 +160,16 @@ module callanderine_ltm_tb;
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "run %s failed", test_name);
     end
-    $display("BENCH FAIL");
-    $fatal(1, "run %s failed", test_name);
   endfunction
 
   function automatic void fail(string message);
     error_count = error_count + 1;
     $display("ERROR at edge %0d: %s", edge_count, message);
-    if (error_count >= ERROR_LIMIT) begin
+    if (error_count >= error_limit) begin
       $display("stopping after %0d errors", error_count);
       end_run();
     end
@@ -1324,6 +1325,7 @@ module callanderine_ltm_tb;
     expect_status(CURVE_REFUSED | CURVES_INVALID);
     reg_expect(ADDR_CTRL, 32'h1);
     reg_expect(ADDR_HEIGHT, 24);
+    check_curves(CASE_WORKLOAD_A);
     reg_write(ADDR_HEIGHT, 16);
     load_curves(CASE_WORKLOAD_A, 2'b01);
     expect_status(CURVE_REFUSED);
@@ -1536,6 +1538,7 @@ module callanderine_ltm_tb;
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 8;
     for (int i = 0; i < 64; i++) begin
       curve_table[i] = '0;
       curve_known[i] = 1'b0;
