@@ -4,7 +4,7 @@
 module stream_tb;
 
   localparam WIDTH      = 512;
-  localparam MAX_PIXELS = 512 * 1024;
+  localparam MAX_PIXELS = 512 * 4096;
 
   // Make both clocks in one process
   // axil_clk rises with every second edge of clk in the same time step, so
@@ -341,7 +341,7 @@ module stream_tb;
 
   // Stop a run that hangs
   initial begin
-    #50_000_000;
+    #100_000_000;
     $display("BENCH FAIL: watchdog");
     $finish;
   end
