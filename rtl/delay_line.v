@@ -181,6 +181,18 @@ module delay_line (
     end
   endgenerate
 
+  // Select the macro of a word
+  function [38:0] macro_word;
+    input [1:0] macro_index;
+    begin
+      case (macro_index)
+        2'd1:    macro_word = macro_data[1];
+        2'd2:    macro_word = macro_data[2];
+        default: macro_word = macro_data[0];
+      endcase
+    end
+  endfunction
+
   // Capture the read words
   // Phases 1, 2 and the live or fifth row are held until every G1 tap can
   // load its pixel shifter in the same two cycles. The live word passes two
@@ -201,11 +213,11 @@ module delay_line (
     if (word_event)
       hold_written <= write_word;
     if (event_delay[3])
-      hold_4 <= fifth_q ? macro_data[macro_delay[3]] : hold_written;
+      hold_4 <= fifth_q ? macro_word(macro_delay[3]) : hold_written;
     if (event_delay[4])
-      hold_1 <= macro_data[macro_delay[4]];
+      hold_1 <= macro_word(macro_delay[4]);
     if (event_delay[5])
-      hold_2 <= macro_data[macro_delay[5]];
+      hold_2 <= macro_word(macro_delay[5]);
 
     if (event_delay[6])
       shift_live <= hold_4;
@@ -213,14 +225,14 @@ module delay_line (
       shift_live <= {13'd0, shift_live[38:13]};
 
     if (event_delay[6])
-      shift_3 <= macro_data[macro_delay[6]];
+      shift_3 <= macro_word(macro_delay[6]);
     else if (event_delay[8] | event_delay[10])
       shift_3 <= {13'd0, shift_3[38:13]};
 
     if (event_delay[7]) begin
       shift_1 <= hold_1;
       shift_2 <= hold_2;
-      shift_4 <= macro_data[macro_delay[7]];
+      shift_4 <= macro_word(macro_delay[7]);
     end else if (event_delay[9] | event_delay[11]) begin
       shift_1 <= {13'd0, shift_1[38:13]};
       shift_2 <= {13'd0, shift_2[38:13]};
@@ -228,7 +240,7 @@ module delay_line (
     end
 
     if (event_delay[10])
-      shift_5 <= macro_data[macro_delay[10]];
+      shift_5 <= macro_word(macro_delay[10]);
     else if (event_delay[12] | event_delay[14])
       shift_5 <= {13'd0, shift_5[38:13]};
   end

@@ -29,12 +29,29 @@ module level1_memory (
   output reg  [29:0]  o1_rows
 );
 
-  // Pick one G1 ring row
+  // Pick one G1 ring row, or one O2 ring row
   function [11:0] ring_row;
     input [179:0] ring;
     input [3:0]   index;
+    integer       slot;
     begin
-      ring_row = ring[12*index +: 12];
+      ring_row = ring[11:0];
+      for (slot = 1; slot < 15; slot = slot + 1) begin
+        if (index == slot)
+          ring_row = ring[12*slot +: 12];
+      end
+    end
+  endfunction
+
+  function [13:0] o2_row;
+    input [41:0] ring;
+    input [1:0]  index;
+    begin
+      case (index)
+        2'd1:    o2_row = ring[27:14];
+        2'd2:    o2_row = ring[41:28];
+        default: o2_row = ring[13:0];
+      endcase
     end
   endfunction
 
@@ -176,7 +193,7 @@ module level1_memory (
   always @(posedge clk) begin
     if (cycle[2:0] == 3'd3) begin
       for (tap = 0; tap < 3; tap = tap + 1)
-        o2_rows[14*tap +: 14] <= read_word[210 + 14*o2_read_slot[2*tap +: 2] +: 14];
+        o2_rows[14*tap +: 14] <= o2_row(read_word[251:210], o2_read_slot[2*tap +: 2]);
     end
   end
 

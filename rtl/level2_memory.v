@@ -146,15 +146,33 @@ module level2_memory (
     input [63:0] word;
     input [2:0]  index;
     begin
-      even_row = word[12*index +: 12];
+      case (index)
+        3'd1:    even_row = word[23:12];
+        3'd2:    even_row = word[35:24];
+        3'd3:    even_row = word[47:36];
+        3'd4:    even_row = word[59:48];
+        default: even_row = word[11:0];
+      endcase
     end
   endfunction
 
   function [11:0] odd_row;
-    input [63:0] word;
+    input [23:0] word;
     input [2:0]  index;
     begin
       odd_row = index[1] ? word[23:12] : word[11:0];
+    end
+  endfunction
+
+  function [11:0] g3_row;
+    input [35:0] ring;
+    input [1:0]  index;
+    begin
+      case (index)
+        2'd1:    g3_row = ring[23:12];
+        2'd2:    g3_row = ring[35:24];
+        default: g3_row = ring[11:0];
+      endcase
     end
   endfunction
 
@@ -171,7 +189,7 @@ module level2_memory (
       else if (cycle[2:0] == 3'd4 && g3_tap_slot_q[3*tap +: 3] < 3'd5)
         g3_taps[12*tap +: 12] <= even_row(read_word, g3_tap_slot_q[3*tap +: 3]);
       else if (cycle[2:0] == 3'd5 && !tap_live[tap] && g3_tap_slot_q[3*tap +: 3] >= 3'd5)
-        g3_taps[12*tap +: 12] <= odd_row(read_word, g3_tap_slot_q[3*tap +: 3]);
+        g3_taps[12*tap +: 12] <= odd_row(read_word[23:0], g3_tap_slot_q[3*tap +: 3]);
     end
   end
 
@@ -181,7 +199,7 @@ module level2_memory (
       if (cycle[2:0] == 3'd1 && l2_tap_slot_q[3*tap +: 3] < 3'd5)
         l2_column[12*tap +: 12] <= even_row(read_word, l2_tap_slot_q[3*tap +: 3]);
       if (cycle[2:0] == 3'd2 && l2_tap_slot_q[3*tap +: 3] >= 3'd5)
-        l2_column[12*tap +: 12] <= odd_row(read_word, l2_tap_slot_q[3*tap +: 3]);
+        l2_column[12*tap +: 12] <= odd_row(read_word[23:0], l2_tap_slot_q[3*tap +: 3]);
     end
   end
 
@@ -189,7 +207,7 @@ module level2_memory (
   always @(posedge clk) begin
     if (cycle[3:0] == 4'd10) begin
       for (tap = 0; tap < 3; tap = tap + 1)
-        o3_rows[12*tap +: 12] <= read_word[24 + 12*o3_read_slot_q[2*tap +: 2] +: 12];
+        o3_rows[12*tap +: 12] <= g3_row(read_word[59:24], o3_read_slot_q[2*tap +: 2]);
     end
   end
 
