@@ -30,7 +30,7 @@ module collapse (
 
   // Pick the expanded columns by local copies of the cycle bits
   // Each copy is taken a cycle ahead of the add that uses it, which keeps
-  // the shared cycle counter off the adders.
+  // the global cycle counter off the adders.
   reg pick_level2_odd;
   reg pick_level1_even;
   reg pick_level0_odd;

@@ -95,9 +95,9 @@ module level1_memory (
   // Place the streams
   // Base reads come in cycles 4x + 19 and their writes in 4x + 22, window
   // reads in 4x, and the O2 read and write of word 2x in 8x + 85 and 8x + 89.
-  wire [9:0] base_position   = cycle - 10'd19;
-  wire [9:0] write_position  = cycle - 10'd22;
-  wire [9:0] o2_position     = cycle - 10'd85;
+  wire [9:0] base_position     = cycle - 10'd19;
+  wire [9:0] write_position    = cycle - 10'd22;
+  wire [9:0] o2_position       = cycle - 10'd85;
   wire [9:0] o2_write_position = cycle - 10'd89;
 
   wire base_event     = frame_busy & base_read_q & cycle[1:0] == 2'd3;

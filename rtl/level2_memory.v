@@ -75,13 +75,13 @@ module level2_memory (
   // G3 taps come in cycles 8x + 33 and 8x + 34, the G2 write three cycles
   // after its read, the L2 reads in 8x + 54 and 8x + 55, and the G3 read
   // and write of word 4x + 1 in 16x + 56 and 16x + 59.
-  wire [9:0] even_position    = cycle - 10'd33;
-  wire [9:0] odd_position     = cycle - 10'd34;
-  wire [9:0] g2_even_position = cycle - 10'd36;
-  wire [9:0] g2_odd_position  = cycle - 10'd37;
-  wire [9:0] l2_even_position = cycle - 10'd54;
-  wire [9:0] l2_odd_position  = cycle - 10'd55;
-  wire [9:0] g3_position      = cycle - 10'd56;
+  wire [9:0] even_position     = cycle - 10'd33;
+  wire [9:0] odd_position      = cycle - 10'd34;
+  wire [9:0] g2_even_position  = cycle - 10'd36;
+  wire [9:0] g2_odd_position   = cycle - 10'd37;
+  wire [9:0] l2_even_position  = cycle - 10'd54;
+  wire [9:0] l2_odd_position   = cycle - 10'd55;
+  wire [9:0] g3_position       = cycle - 10'd56;
   wire [9:0] g3_write_position = cycle - 10'd59;
 
   wire g2_odd_word = g2_write_slot_q >= 3'd5;

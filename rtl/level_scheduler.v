@@ -265,21 +265,32 @@ module level_scheduler (
   wire       o3_bottom   = target_mod8 == 3'd2 ? excess == 18 : excess == 14;
   integer    tap;
 
+  // Place the rows of the next slot t in the rings
+  // The ring slot of a row is its distance from t >> 1 (level 1), t >> 2
+  // (level 2, O2) or t >> 3 (G3) taken modulo the ring size; the constants
+  // below are those distances, with two added to fold in a mirror offset.
+  wire [5:0] g2_base = {2'b0, half_mod15} + 6'd10;
+  wire [5:0] l1_base = {2'b0, half_mod15} + 6'd15;
+  wire [4:0] g3_base = {2'b0, quarter_mod7} + 5'd2;
+  wire [4:0] l2_base = {2'b0, quarter_mod7} + 5'd7;
+
   always @(posedge clk) begin
     // Pick the delay line rows
-    next_delay_write    <= input_slot;
-    next_delay_fifth    <= excess == 0;
-    next_delay_g1       <= even & from_2 & excess <= 0;
-    next_delay_window   <= from_25 & excess <= 28;
-    next_line_write  <= target_line;
-    next_line_fifth  <= line_back(target_line, 6'd2);
-    next_line_g1     <= {line_back(target_line, 6'd1), line_back(target_line, 6'd2),
-                      line_back(target_line, at_2 ? 6'd1 : 6'd3), line_back(target_line, at_2 ? 6'd0 : 6'd4)};
-    next_line_window <= line_back(target_line, window_back);
+    next_delay_write  <= input_slot;
+    next_delay_fifth  <= excess == 0;
+    next_delay_g1     <= even & from_2 & excess <= 0;
+    next_delay_window <= from_25 & excess <= 28;
+    next_line_write   <= target_line;
+    next_line_fifth   <= line_back(target_line, 6'd2);
+    next_line_g1      <= {line_back(target_line, 6'd1),
+                          line_back(target_line, 6'd2),
+                          line_back(target_line, at_2 ? 6'd1 : 6'd3),
+                          line_back(target_line, at_2 ? 6'd0 : 6'd4)};
+    next_line_window  <= line_back(target_line, window_back);
 
     // Place the G1 row
-    next_g1_tap0_live   <= at_2;
-    next_g1_write_field       <= wrap15({2'b0, half_mod15} + 6'd14);
+    next_g1_tap0_live     <= at_2;
+    next_g1_write_field   <= wrap15({2'b0, half_mod15} + 6'd14);
     next_level1_base_read <= from_2 & excess <= 28;
 
     // Pick the G2 build rows
@@ -287,13 +298,13 @@ module level_scheduler (
     next_g2_tap0_live <= at_6;
     next_g2_tap4_live <= input_slot;
     for (tap = 0; tap < 5; tap = tap + 1)
-      next_g2_tap_field[4*tap +: 4] <= wrap15({2'b0, half_mod15} + 6'd10 + mirror_offset(tap, at_6, 1'b0, 1'b0, excess == 2));
+      next_g2_tap_field[4*tap +: 4] <= wrap15(g2_base + mirror_offset(tap, at_6, 1'b0, 1'b0, excess == 2));
 
     // Pick the L1 window and O2 rows
     next_o1_write <= ~even & from_27 & excess <= 25;
     for (tap = 0; tap < 5; tap = tap + 1)
-      next_l1_tap_field[4*tap +: 4] <= wrap15({2'b0, half_mod15} + 6'd15 + mirror_offset(tap, at_27, at_29, excess == 25, excess == 23));
-    next_o2_pair  <= target_mod4 == 2'd1;
+      next_l1_tap_field[4*tap +: 4] <= wrap15(l1_base + mirror_offset(tap, at_27, at_29, excess == 25, excess == 23));
+    next_o2_pair <= target_mod4 == 2'd1;
     if (target_mod4 == 2'd1) begin
       next_o2_read_slot[1:0] <= wrap3({1'b0, quarter_mod3} + 3'd2);
       next_o2_read_slot[3:2] <= wrap3({1'b0, quarter_mod3} + 3'd2);
@@ -303,22 +314,22 @@ module level_scheduler (
       next_o2_read_slot[3:2] <= quarter_mod3;
       next_o2_read_slot[5:4] <= wrap3({1'b0, quarter_mod3} + (o2_bottom ? 3'd2 : 3'd1));
     end
-    next_o2_write <= target_mod4 == 2'd2 & from_22 & excess <= 18;
-    next_o2_write_slot  <= wrap3({1'b0, quarter_mod3} + 3'd1);
+    next_o2_write      <= target_mod4 == 2'd2 & from_22 & excess <= 18;
+    next_o2_write_slot <= wrap3({1'b0, quarter_mod3} + 3'd1);
 
     // Pick the G3 build rows
-    next_g2_write_slot      <= wrap7({2'b0, quarter_mod7} + 5'd6);
-    next_g3_build     <= target_mod8 == 3'd6 & from_14 & excess <= 6;
-    next_g3_tap0_live <= at_14;
-    next_g3_tap4_live <= input_slot;
+    next_g2_write_slot <= wrap7({2'b0, quarter_mod7} + 5'd6);
+    next_g3_build      <= target_mod8 == 3'd6 & from_14 & excess <= 6;
+    next_g3_tap0_live  <= at_14;
+    next_g3_tap4_live  <= input_slot;
     for (tap = 0; tap < 5; tap = tap + 1)
-      next_g3_tap_slot[3*tap +: 3] <= wrap7({2'b0, quarter_mod7} + 5'd2 + mirror_offset(tap, at_14, 1'b0, 1'b0, excess == 6));
+      next_g3_tap_slot[3*tap +: 3] <= wrap7(g3_base + mirror_offset(tap, at_14, 1'b0, 1'b0, excess == 6));
     next_g3_write_slot <= wrap3({1'b0, eighth_mod3} + 3'd2);
 
     // Pick the L2 window and O3 rows
     next_l2_window <= target_mod4 == 2'd2 & from_22 & excess <= 18;
     for (tap = 0; tap < 5; tap = tap + 1)
-      next_l2_tap_slot[3*tap +: 3] <= wrap7({2'b0, quarter_mod7} + 5'd7 + mirror_offset(tap, at_22, at_26, excess == 18, excess == 14));
+      next_l2_tap_slot[3*tap +: 3] <= wrap7(l2_base + mirror_offset(tap, at_22, at_26, excess == 18, excess == 14));
     next_o3_pair       <= target_mod8 == 3'd2;
     next_o3_minus_live <= target_mod8 != 3'd2 & o3_top;
     next_o3_plus_live  <= target_mod8 != 3'd2 & ~o3_bottom;
