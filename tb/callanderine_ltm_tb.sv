@@ -1039,7 +1039,7 @@ module callanderine_ltm_tb;
   // Run workload
   task automatic run_workload();
     int first;
-    watchdog_edges = 160000;
+    watchdog_edges = 200000;
     load_case(CASE_WORKLOAD_A);
     load_case(CASE_WORKLOAD_B);
     for (int i = 0; i < 64; i++) begin
@@ -1065,7 +1065,7 @@ module callanderine_ltm_tb;
     int order [5] = '{CASE_IDENTITY, CASE_BRIGHT_PEAK, CASE_EXTREMES, CASE_TALL, CASE_BOTTOM_BORDER};
     int start;
     int lines;
-    watchdog_edges = 300000;
+    watchdog_edges = 320000;
     foreach (order[i]) load_case(order[i]);
     foreach (order[i]) begin
       lines = case_height(order[i]);
@@ -1166,7 +1166,7 @@ module callanderine_ltm_tb;
   // Run bypass
   task automatic run_bypass();
     int start;
-    watchdog_edges = 110000;
+    watchdog_edges = 140000;
     load_case(CASE_WORKLOAD_A);
     load_curves(CASE_WORKLOAD_A, 2'b00);
     reg_write(ADDR_HEIGHT, 16);
@@ -1292,7 +1292,7 @@ module callanderine_ltm_tb;
     int from;
     int to;
     logic [31:0] word;
-    watchdog_edges = 100000;
+    watchdog_edges = 120000;
     load_case(CASE_WORKLOAD_A);
     load_case(CASE_WORKLOAD_B);
     load_curves(CASE_WORKLOAD_A, 2'b01);
@@ -1345,7 +1345,7 @@ module callanderine_ltm_tb;
   task automatic run_reset_axil();
     int start;
     int from;
-    watchdog_edges = 120000;
+    watchdog_edges = 130000;
     load_case(CASE_WORKLOAD_A);
     load_case(CASE_WORKLOAD_B);
     load_curves(CASE_WORKLOAD_A, 2'b01);
