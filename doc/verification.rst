@@ -1,0 +1,247 @@
+Callanderine-LTM verification
+=============================
+
+The top-level testbench ``tb/callanderine_ltm_tb.sv`` drives ``callanderine_ltm``
+through its pins and checks every output at every clock edge. It is written
+from the specification (Callanderine-LTM specification) and the interface
+description (Callanderine-LTM interface), not from the RTL. Expected pixels
+come from the test cases that the reference model writes into ``tests/cases``.
+Everything else the bench expects, from READY and VALID to STATUS, comes from
+its own model of the interface.
+
+How the testbench works
+-----------------------
+
+The bench counts the rising edges of ``clk`` from 1. ``axil_clk`` has half the
+frequency and rises on the odd edges. The ``clk`` period is taken from
+``+period_ns`` (0.941 ns if it is not given). Every input is driven at the
+falling edge of ``clk`` before the edge that samples it, and every output is
+read at the same falling edge. So the bench never races the design, whether
+it runs the RTL or a netlist without delays.
+
+Both resets are held low for the first 16 edges. No output is judged before
+the reset has acted, which is edge 3 for the pixel outputs and edge 5 for the
+AXI4-Lite outputs. From then on the bench compares, in every cycle:
+
+- ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
+  with the expected pixel, or with all zeros where no pixel is due;
+- AWREADY, WREADY, ARREADY, BVALID and RVALID with the slave model;
+- BRESP while BVALID is 1, and RDATA and RRESP while RVALID is 1.
+
+The model follows the block edge by edge. It starts a frame at a TUSER pixel
+that meets the block idle with a legal HEIGHT, decides from CTRL and
+CURVES_INVALID whether the frame runs on the curves or in bypass, and judges
+every input edge of a frame in flight. This gives the sticky STATUS bits.
+It judges every register write at the edge where the second of its address
+and data is taken, and it samples every register read one ``axil_clk`` edge
+after its address. It knows BUSY at every edge, so it can tell whether a
+curve write must be refused.
+
+The first output pixel of a run fixes the latency. It must lie between
+29 lines (29,696 cycles) and the locked goal of 40,960 cycles, and every later
+pixel of the run, in every frame, must arrive at that same latency. A frame on
+the curves must match the case's ``.out.hex`` file. A frame in bypass must
+match the pixels that the block took, with a missing pixel taken as 0.
+
+The bench drives bits 15:12 of ``s_axis_tdata`` with a changing pattern and
+puts other values on the data, address and strobe lines while their VALID is
+0. A design that uses any of them fails.
+
+Running it
+----------
+
+Run the bench from the project's root, because it reads ``tests/cases/``
+relative to it. Each run is chosen with a plusarg.
+
+==================  ============================================================
+plusarg             meaning
+==================  ============================================================
+``+test=NAME``      the run (default ``workload``)
+``+period_ns=P``    the ``clk`` period in ns (default 0.941)
+``+max_errors=N``   stop after N mismatches (default 8)
+==================  ============================================================
+
+``make bench`` runs every entry of the bench's plusargs in ``design.json`` on
+the simulator, as the sign-off does in Verilator. The tools are listed in
+``tools/README.rst``.
+
+A run prints its steps as it goes. Its last line is ``BENCH PASS``, or
+``BENCH FAIL`` followed by a ``$fatal``, so the exit code is not 0 when a run
+fails. Every run has its own watchdog, set from its length with room for the
+longest legal latency. A transaction that gets no response within 2,000 edges
+also ends the run.
+
+Test cases
+----------
+
+Each case has an input image (``NAME.in.hex``), its 64 curve words
+(``NAME.curves.hex``, index ``8c + s``, written to ``0x100 + 4 * index``) and the
+model's output (``NAME.out.hex``). The bench checks that each file is complete
+before it uses it.
+
+=================  =====  =====================================================
+case               lines  used for
+=================  =====  =====================================================
+``workload_a``     16     the workload, curves, bypass, error and reset runs
+``workload_b``     16     the workload, which needs the same curves as
+                          ``workload_a``, and the bypassed frames
+``identity``       16     identity curves
+``bright_peak``    16     flat-topped curves on a bright peak (O1 past 14 bits)
+``extremes``       16     outputs clamped at 0 and 4095, steepest curves
+``tall``           32     a taller frame
+``bottom_border``  24     the bottom mirror at every level
+``missing_pixel``  16     four pixels that the bench drops, listed in
+                          ``missing_pixel.missing.hex``
+=================  =====  =====================================================
+
+Runs
+----
+
+========================  ==============================================  ==============================================
+run                       drives                                          checks
+========================  ==============================================  ==============================================
+``workload``              a curve update (CURVE_UPDATE set, 64 writes,    every pixel bit exact with TUSER and TLAST, the
+                          cleared), ENABLE, then ``workload_a``,          latency constant over all three frames, STATUS
+                          ``workload_b`` and ``workload_a`` at the        0 at the end, and both figures
+                          minimum blanking, each TUSER at the first
+                          edge it is allowed
+``cases``                 ``identity``, ``bright_peak``, ``extremes``,    each frame bit exact
+                          ``tall`` (HEIGHT 32) and ``bottom_border``
+                          (HEIGHT 24), each with its own curves
+``curves``                four frames with curve writes, STATUS reads     read-back of the set; a write at the last
+                          and CTRL writes placed at exact edges           in-flight edge refused with SLVERR, no change,
+                                                                          CURVE_REFUSED and CURVES_INVALID; a write at
+                                                                          the first idle edge accepted; bypass and
+                                                                          CURVE_BYPASS while CURVES_INVALID, also after
+                                                                          CURVE_UPDATE is set in flight; bypass while
+                                                                          CURVE_UPDATE is set; BUSY at the TUSER edge and
+                                                                          around the end; a write at a TUSER edge used
+                                                                          by that frame
+``bypass``                a frame with ENABLE 0, then one on the curves   output equals input with TUSER and TLAST, the
+                          at the minimum blanking, ENABLE set in flight   same latency on the curves, no CURVE_BYPASS
+``errors``                HEIGHT 8, 20 and 0, then one fault per frame:   each outcome and sticky bit, W1C with its
+                          missing pixels, extra pixels (one with          strobe, a bit set at the edge of its own clear,
+                          TLAST), TLAST missing, TLAST misplaced, TUSER   no frame from a TUSER in the flush, the data
+                          mid-frame, TUSER in the flush                   bit exact where it is used
+``reset_core``            ``rst_n`` alone while frame 0 is output, for    ``m_axis_tvalid`` falls at R + 2 (a pixel was
+                          1,500 edges; a TUSER at F + 1, a frame from     due there), nothing comes out in reset, CTRL,
+                          F + 2                                           HEIGHT, CURVES_INVALID and the curve table are
+                                                                          kept, STATUS bits 0 to 5 are cleared, an
+                                                                          update is accepted inside the reset, the TUSER
+                                                                          at F + 1 is ignored, the frame from F + 2 is
+                                                                          bit exact
+``reset_axil``            ``axil_rst_n`` alone three times in one frame:  the frame stays bit exact; READY and VALID 0
+                          with a write address open, with BVALID held,    in reset; the open transaction gets no
+                          with RVALID held                                response; CTRL 0x2, HEIGHT 16, CURVE_REFUSED
+                                                                          and CURVES_INVALID cleared, STATUS bits 0 to 5
+                                                                          and the curve table kept; a read and a write
+                                                                          taken at F + 2; the next frame bypasses while
+                                                                          CURVE_UPDATE is still set
+``axil``                  the register port alone                         reset values, named bits only, address bits 1:0
+                                                                          ignored, DECERR with data 0 on eight unmapped
+                                                                          addresses, WSTRB on CTRL and HEIGHT, CURVE
+                                                                          written whole under every WSTRB, a read and a
+                                                                          write taken at one edge (the write first),
+                                                                          address before data and data before address,
+                                                                          BREADY and RREADY held low
+========================  ==============================================  ==============================================
+
+In the reset runs, R is the first edge at which the reset is sampled 0 and F
+the first later edge at which it is sampled 1, counted on the clock of that
+reset's domain.
+
+Figures
+-------
+
+The workload run prints two figures for the sign-off. Both are measured on
+frame 0 of that run.
+
+=======================  ==================================================  ======  =========
+figure                   measured as                                         goal    RTL
+=======================  ==================================================  ======  =========
+``cycles_per_kpixel``    cycles from the first to the last output pixel      2,000   2,000
+                         of a frame, plus one pixel period, per 1,000
+                         pixels
+``latency_cycles``       edges from a pixel's input to its output            40,960  29,731
+=======================  ==================================================  ======  =========
+
+The RTL column is from the eight runs on the RTL at commit 3633a19, which all
+passed in Verilator and on the simulator with the same printed lines.
+
+=============  ========  ==============  ======  =====
+run            edges     pixels checked  writes  reads
+=============  ========  ==============  ======  =====
+workload       150,373   24,576          67      1
+cases          257,841   53,248          335     1
+curves         186,903   32,768          141     144
+bypass         104,037   16,384          68      2
+errors         282,981   49,152          146     19
+reset_core     80,571    9,516           137     73
+reset_axil     92,842    16,384          72      71
+axil           1,121     0               91      102
+=============  ========  ==============  ======  =====
+
+The eight runs took 8.5 s together in Verilator, against the sign-off's limit
+of 40 s.
+
+Design-review findings
+----------------------
+
+================  ==============================================================================
+finding           covered by
+================  ==============================================================================
+DR-1              ``workload``: three back-to-back frames bit exact. The level memories' ring
+                  assertions are live in every run.
+DR-3              ``curves``: refused at the last in-flight edge, accepted at the first idle
+                  edge, a TUSER during an update bypassed with CURVE_BYPASS.
+DR-4              ``cases``: ``bright_peak`` bit exact.
+DR-5              ``reset_core`` and ``reset_axil``: each reset alone in mid-traffic, a TUSER
+                  at F + 1 ignored, a frame at F + 2 and accesses at the first ``axil_clk``
+                  edge after the reset taken, outputs checked at every edge of the interval.
+DR-6              ``errors``: HEIGHT 8, 20 and 0 dropped with HEIGHT_ERROR, every frame of that
+                  run at the minimum height of 16. ``cases``: ``bottom_border`` bit exact.
+DR-7              The memory wrappers' one-access assertion is live in every run, because
+                  Verilator keeps assertions on and the simulator fails a run on one.
+R2-2              ``curves``: a write refused after CURVE_UPDATE was set in flight leaves
+                  CURVES_INVALID, and frames bypass until the update is redone while idle.
+                  ``reset_axil``: CTRL returns to 0x2.
+R2-3              ``reset_core`` and ``reset_axil``: every edge of both reset intervals.
+================  ==============================================================================
+
+Readings of the documents
+-------------------------
+
+Where the documents leave a point open, the bench takes these readings.
+
+- An output or handshake "0 from edge R + 1" changes at edge R + 1, so it is
+  first seen 0 at edge R + 2. The value seen at R + 1 is still the normal one.
+- BUSY, and the judgement of a curve write, at edge ``t`` follow
+  ``E0 < t < E0 + 1024 (H + 29) + 256``. A read that samples at the TUSER edge
+  sees BUSY 0.
+- A missing pixel 511 sets MISSING_PIXEL only, not TLAST_ERROR.
+- An extra pixel with TLAST sets EXTRA_PIXEL only. An extra pixel with TUSER
+  also sets TUSER_ERROR.
+- After the B or R handshake the slave is idle, so all three READY outputs
+  are 1 at the next ``axil_clk`` edge.
+- A W1C write clears at its judging edge, so a bit whose event is sampled at
+  that same edge stays set.
+
+What is not checked
+-------------------
+
+- ``scan_out``. The RTL ties it to 0, but the stitched netlist drives it from
+  the chains, and the same bench runs on both.
+- BRESP, RDATA and RRESP while their VALID is 0, which the interface leaves
+  open.
+- The edge at which a sticky bit is set after its fault. STATUS is read at
+  least 100 edges after each fault. The one exception is HEIGHT_ERROR set at
+  the edge of its own clear.
+- When RVALID rises for a read taken with a write. Only the order (BVALID
+  first) and the data (the written value) are checked.
+- BUSY and curve writes within three edges after ``rst_n`` is first sampled
+  0. The bench makes no access there.
+- A CTRL or HEIGHT write judged at the edge of a TUSER.
+- Input faults in a bypassed frame, heights above 32, and a TUSER with TVALID
+  at 0.
+- Stimulus is directed and fixed. No run draws random values, so every run
+  repeats exactly.
