@@ -24,8 +24,8 @@ port                              dir    width     clock       use
 ``m_axis_tdata``                  out    16        ``clk``     luma in bits 11:0, bits 15:12 zero
 ``m_axis_tuser``                  out    1         ``clk``     start of frame
 ``m_axis_tlast``                  out    1         ``clk``     end of line
-``s_axil_aw*``, ``s_axil_w*``,    in/    AXI4-Lite axil_clk    control slave, 12-bit address,
-``s_axil_b*``, ``s_axil_ar*``,    out                          32-bit data
+``s_axil_aw*``, ``s_axil_w*``,    in/    32        axil_clk    AXI4-Lite control slave, 12-bit
+``s_axil_b*``, ``s_axil_ar*``,    out    data                  address
 ``s_axil_r*``
 ``scan_en``                       in     1                     scan shift enable, 0 in function
 ``scan_in``                       in     32                    scan chain inputs
@@ -62,6 +62,9 @@ TUSER with an expected pixel other than       the pixel is used as data, the TUS
 (0, 0)                                        ignored
 ============================================  ===========================================  ===============
 
+A missing pixel 511 sets MISSING_PIXEL alone, not TLAST_ERROR. Each status
+bit is set two edges after the edge that samples its cause.
+
 An edge after the last input line and before the frame ends expects no pixel,
 so a pixel arriving in the flush sets EXTRA_PIXEL, and with TUSER also
 TUSER_ERROR. A TUSER pixel that arrives while idle with an illegal HEIGHT
@@ -80,8 +83,9 @@ line, ``m_axis_tvalid`` is 0 for one cycle.
 A frame runs with the curves when, at its TUSER, CTRL.ENABLE is 1, CTRL.CURVE_UPDATE
 is 0 and STATUS.CURVES_INVALID is 0. Otherwise it runs in bypass and the output
 equals the input. If ENABLE was 1 and the frame runs in bypass, CURVE_BYPASS is
-set. ENABLE and HEIGHT are sampled at the TUSER pixel; a later change acts on
-the next frame.
+set. ENABLE, HEIGHT and the readiness of the curves are the values that the
+registers hold before the TUSER edge. A register write judged at the same
+edge, or later, acts on the next frame.
 
 Registers
 ---------

@@ -211,15 +211,15 @@ word is written whole. Every macro input and output is registered beside the
 macro. A read returns data in the cycle after its address, and the macro
 output is valid only then.
 
-============  ==================  ==========================================
-instance      macro               contents
-============  ==================  ==========================================
-``u_dly0..2``  fakeram7_2048x39   G0 rows, 35 lines, three pixels a word
-``u_win0``    fakeram_256x128     level-0 window store: four G0 rows
-``u_lvl_a``   fakeram_256x128     level-1 word, bits 127:0
-``u_lvl_b``   fakeram_256x128     level-1 word, bits 255:128
-``u_lvl_c``   fakeram_256x64      level-2 words: G2 and G3 rows
-============  ==================  ==========================================
+================  ==================  ==========================================
+instance          macro               contents
+================  ==================  ==========================================
+``u_dly0`` to 2   fakeram7_2048x39    G0 rows, 35 lines, three pixels a word
+``u_win0``        fakeram_256x128     level-0 window store: four G0 rows
+``u_lvl_a``       fakeram_256x128     level-1 word, bits 127:0
+``u_lvl_b``       fakeram_256x128     level-1 word, bits 255:128
+``u_lvl_c``       fakeram_256x64      level-2 words: G2 and G3 rows
+================  ==================  ==========================================
 
 Delay line
 ~~~~~~~~~~
@@ -267,9 +267,10 @@ Level-1 and level-2 words
 
 Each word holds one column of all the rows that level keeps, so one read gives
 every row that a window or an expand needs at that column. With no write mask,
-a write reads the word again one cycle ahead of the write (read-modify-write),
-and the units keep the read-to-write window of one word apart from every other
-access to it.
+every write merges its row into a read of the same word made three or four
+cycles before it (read-modify-write), and the units keep the read-to-write
+window of one word apart from every other write to it. The exact cycles are in
+section Pipeline offsets.
 
 The level-1 word ``x`` (``u_lvl_b`` and ``u_lvl_a`` side by side, one address,
 256 bits) is level-1 column ``x``:
@@ -304,17 +305,18 @@ to ``4k + 33``, which needs 3. The O1 store keeps two rows because O1 row
 
 Accesses a slot, at most three in every four cycles on each memory:
 
-==========  =================================================  ==========================
-memory      even slots                                         odd slots
-==========  =================================================  ==========================
-level-1     read stream (1 every 4: G2 builder taps, base of   read stream (1 every 4:
-            the G1 write, O1 rows for odd output rows),        L1 windows, O2 rows, O1
-            G1 write (1 every 4), O2 read-modify-write          rows), O1 read-modify-write
-            (2 every 8)                                        (2 every 4)
-level-2     G2 read-modify-write (2 every 8), G3 builder       none
-            taps (1 every 8), G3 read-modify-write
-            (2 every 16), L2 window reads (2 every 8)
-==========  =================================================  ==========================
+==========  ======  ==============================================================
+memory      slots   accesses
+==========  ======  ==============================================================
+level-1     even    read stream (1 every 4: G2 builder taps, base of the G1 write,
+                    O1 rows for odd output rows), G1 write (1 every 4), O2
+                    read-modify-write (2 every 8)
+level-1     odd     read stream (1 every 4: L1 windows, O2 rows), O1
+                    read-modify-write (2 every 4)
+level-2     even    G2 read-modify-write (2 every 8), G3 builder taps (1 every 8),
+                    G3 read-modify-write (2 every 16), L2 window reads (2 every 8)
+level-2     odd     none
+==========  ======  ==============================================================
 
 Output rows with odd ``y`` fall in even slots, and those with even ``y`` in odd
 slots. The O1 store changes only in odd slots, so in even slots the read stream
