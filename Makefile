@@ -78,11 +78,11 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.stamp
 	@python3 scripts/design_field.py bench.plusargs | while read -r plusargs; do \
 	  name=$$(echo $$plusargs | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  log=$(BENCH_DIR)/$$name.log; \
-	  echo "bench: $$name"; \
 	  status=0; $(SIMULATE) $(BENCH_SOURCES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $$log || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
 	    tail -n 20 $$log; echo "bench: $$name failed (exit $$status), see $$log"; exit 1; \
 	  fi; \
+	  echo "bench: $$(tail -n 2 $$log | head -n 1)"; \
 	done
 	@touch $@
 
