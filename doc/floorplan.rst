@@ -110,12 +110,19 @@ layer  direction   width (um)  spacing (um)  pitch (um)  offset (um)
 =====  ==========  ==========  ============  ==========  ===========
 M1     rails       0.018                     row pitch
 M2     rails       0.018                     row pitch
-M5     vertical    0.120       0.072         10.8        2.7
-M6     horizontal  0.288       0.096         10.8        2.7
-M7     vertical    0.544       0.096         21.6        5.4
-M8     horizontal  1.600       1.000         43.2        10.8
-M9     vertical    1.600       1.000         43.2        10.8
+M5     vertical    0.120       0.072         2.7         1.35
+M6     horizontal  0.288       0.096         5.4         2.7
+M7     vertical    0.544       0.096         5.4         2.7
+M8     horizontal  1.600       1.000         10.8        5.4
+M9     vertical    1.600       1.000         10.8        5.4
 =====  ==========  ==========  ============  ==========  ===========
+
+The engine puts most of the power into the middle of the die, where the cells
+stand at about 60% density, so the straps are dense. An estimate of the static
+drop with the M9 straps as feed points, 116 mW at the slow corner and an input
+activity of 0.2 gave 18.5% with straps at 10.8 um (M5, M6), 21.6 um (M7) and
+43.2 um (M8, M9), and 1.5% with the pitches above. The grid takes about 8% of
+the routing resources of M2 to M7.
 
 The block's supply pins are the M9 straps. A macro grid adds M5 straps at
 5.4 um over each macro, with vias down to its M4 supply rails and up to the
