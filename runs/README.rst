@@ -10,6 +10,7 @@ record                             stage reached       WNS      TNS      hold   
 =================================  ==================  =======  =======  =====  ===========  ===  ==============================
 ``trial_synthesis.rst``            synthesis           0        \-       \-     \-           \-   5,725.6 um2 cells, 38,340 cells
 ``place_first_netlist.rst``        global placement    -4.7     -11.6    \-     6 tracks     \-   53.9% of a 40,468 um2 core
+``power_grid_density.rst``         global placement    -20.2    -31.3    \-     1 track      \-   53.9% of a 40,468 um2 core
 =================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The WNS of synthesis is its own estimate of the layout. Hold is not timed
