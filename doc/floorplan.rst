@@ -178,7 +178,11 @@ of the first band they serve, so with one copy they lie north of all bands.
 
 The registers are legal on their rows and marked FIRM, so that global
 placement and legalization keep them and later steps can release them.
-``build/layout/slice_sites.rpt`` gives every register's site.
+``build/layout/slice_sites.rpt`` gives every register's site. After placement,
+``build/layout/reports/place_window_nets.rpt`` gives the half-perimeter of each
+window register's net, without its scan input, as an early view of the rule
+that each window register reaches its lane's first stage within 25 um of
+routed wire.
 
 Running the flow
 ----------------

@@ -57,5 +57,37 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Window register nets
+# Each window register must reach its lane's first stage within 25 um of routed
+# wire, so the placed half-perimeter of its net is reported ahead of routing.
+# The scan input that the net also feeds is left out.
+set dbu [$block getDbUnitsPerMicron]
+set window_report [open $reports/place_window_nets.rpt w]
+set longest 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![regexp {lane\\?\[\d+\\?\]\.(?:[^.]+\.)*window_q} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm QN] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  puts $window_report [format "%8.2f  %s" $length [$inst getName]]
+  set longest [expr {max($longest, $length)}]
+  incr count
+}
+close $window_report
+puts [format "window registers: %d, longest placed net %.2f um" $count $longest]
+
 # Global route for congestion
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
