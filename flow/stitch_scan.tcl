@@ -1,7 +1,6 @@
 # Scan stitch by location
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_limit 500
 
 # Find the net's driving instance pin, or the port that drives it

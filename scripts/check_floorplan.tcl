@@ -90,7 +90,6 @@ if {$stage eq "floorplan"} {
 }
 
 # Macros upright, inside the die and on the grid
-set die_lx [$die xMin]
 set macros [find_macros $block]
 dict for {name inst} $macros {
   set box [$inst getBBox]
