@@ -877,7 +877,7 @@ module callanderine_ltm_tb;
     core_edge(t);
   end
 
-  // Sequencer helpers
+  // Sequencer tasks
   // These run on rising edges, so nothing they set races the falling-edge driver.
   task automatic wait_edge(int edge_number);
     while (edge_count < edge_number) @(posedge clk);
