@@ -62,8 +62,9 @@ TUSER with an expected pixel other than       the pixel is used as data, the TUS
 (0, 0)                                        ignored
 ============================================  ===========================================  ===============
 
-A missing pixel 511 sets MISSING_PIXEL alone, not TLAST_ERROR. Each status
-bit is set two edges after the edge that samples its cause.
+A missing pixel 511 sets MISSING_PIXEL alone, not TLAST_ERROR. An extra pixel
+sets EXTRA_PIXEL whatever its TLAST holds, and with TUSER also TUSER_ERROR.
+Each status bit is set two edges after the edge that samples its cause.
 
 An edge after the last input line and before the frame ends expects no pixel,
 so a pixel arriving in the flush sets EXTRA_PIXEL, and with TUSER also
@@ -132,7 +133,8 @@ Curve writes
 A write to a CURVE register is accepted (BRESP OKAY) only while no frame is in
 flight. While a frame is in flight it is refused with BRESP SLVERR, the table
 is not changed, and CURVE_REFUSED and CURVES_INVALID are set. A write to CTRL
-with CURVE_UPDATE = 1 while no frame is in flight clears CURVES_INVALID.
+that writes CURVE_UPDATE as 1 (with WSTRB bit 0 set) while no frame is in
+flight clears CURVES_INVALID.
 
 A frame is in flight at an edge ``t`` when ``E0 < t < E0 + 1024 (H + 29) + 256``
 for the frame's ``E0`` and ``H``, and an ``rst_n`` has not ended it. A write is
@@ -177,8 +179,9 @@ Resets
 Both resets are synchronous to their own clock. Each domain samples its reset
 through two flops. Let ``R`` be the first edge at which ``rst_n`` is sampled 0,
 and ``F`` the first later edge at which it is sampled 1. The core registers
-are cleared at edges ``R + 2`` to ``F + 1``, and ``m_axis_tvalid`` is 0 from
-edge ``R + 1`` until edge ``F + 1``. The first edge at which the core takes
+are cleared at edges ``R + 2`` to ``F + 1``, and ``m_axis_tvalid`` falls right
+after edge ``R + 1`` and stays 0 at least until edge ``F + 1``, so the next
+stage samples it 0 from edge ``R + 2`` on. The first edge at which the core takes
 input again is ``F + 2``: a TUSER pixel sampled at ``F + 2`` starts a frame, and
 one sampled at ``F + 1`` is ignored. ``axil_rst_n`` acts the same way on
 ``axil_clk`` edges, with the slave's READY and VALID outputs in place of

@@ -124,7 +124,7 @@ Bypass
 ~~~~~~
 
 When a frame runs in bypass, the output pixel is the input pixel, at the same
-latency and with the same TUSER and TLAST.
+latency, with TUSER and TLAST where a correct frame has them.
 
 Schedule
 --------
