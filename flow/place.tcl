@@ -18,6 +18,9 @@ place_pins -hor_layers M4 -ver_layers M5
 # Place for timing
 global_placement -timing_driven -density $density
 
+# Keep each lane's first stage on its lane
+source flow/first_stage.tcl
+
 # Stitch the scan chains by location
 source flow/stitch_scan.tcl
 
