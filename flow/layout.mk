@@ -10,7 +10,8 @@ PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
 ROUTER ?= $(error ROUTER is not set, so no layout stage can run)
 OPENROAD ?= openroad
 
-.PHONY: outline floorplan power-grid scan-swap slices place place-picture floorplan-check
+.PHONY: outline floorplan power-grid scan-swap slices place place-picture floorplan-check \
+  cts route final gds views window-wires layout-picture
 
 LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) OUTLINE=$(OUTLINE) \
   LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
@@ -52,12 +53,21 @@ $(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl
 $(LAYOUT_DIR)/4_slices.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/place_slices.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place_slices)
 
-$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb $(FUNC_SDC) flow/place.tcl flow/stitch_scan.tcl \
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb $(FUNC_SDC) flow/place.tcl flow/first_stage.tcl flow/stitch_scan.tcl \
   flow/pin_regions.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place)
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
 $(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb
+
+# Clock tree and later stages
+# These read both corners, so they share the corner list and the reports.
+LAYOUT_LATE := flow/corners.tcl flow/reports.tcl $(LAYOUT_COMMON)
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(FUNC_SDC) flow/cts.tcl $(LAYOUT_LATE)
+	$(call layout_stage,cts)
 
 # Picture of the placement
 place-picture: $(LAYOUT_DIR)/place.png
