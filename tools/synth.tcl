@@ -36,8 +36,10 @@ if {[llength $::env(SYNTH_RESETS)]} {
   set_reset_inputs $::env(SYNTH_RESETS)
 }
 
-# Read the functional constraints
-read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+# Read the functional constraints and the synthesis margin
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
+}
 
 # Keep the instantiated clock gates
 # Without this, a gate whose enable is tied high could be swept away.
