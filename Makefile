@@ -93,8 +93,10 @@ SYNTH_RESETS := $(if $(filter $(DESIGN_TOP),$(TOP)),$(shell python3 scripts/desi
 
 synth: $(SYNTH_NETLIST)
 
+SYNTH_MARGIN_SDC := constraints/synth_margin.sdc
+
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@scripts/stamp $@ design.json $(DESIGN_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	@scripts/stamp $@ design.json $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_MARGIN_SDC) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 	@grep -qsw "module $(TOP)" $(DESIGN_FILES) || { echo "synth: no module $(TOP) in the RTL files of design.json"; exit 1; }
