@@ -423,9 +423,13 @@ module callanderine_ltm #(
     .job_window   (job_window)
   );
 
+  // Copy the curve broadcast per window row
+  // One copy for all 25 lanes left the R1 segment select of the far row 27 ps
+  // short at placement, behind three levels of fan-out buffers.
   remap_engine #(
-    .LANES     (LANES),
-    .TAG_WIDTH (16)
+    .LANES            (LANES),
+    .TAG_WIDTH        (16),
+    .BROADCAST_COPIES (5)
   ) u_remap_engine (
     .clk        (clk),
     .rst_n      (core_rst_n),
