@@ -5,13 +5,14 @@ This table lists every run that decided something. Each has a record beside
 this file. Slack is at the slow corner with the ``func`` constraints, in ps,
 and a dash means that the stage does not give the figure.
 
-=================================  ==================  =======  =======  =====  ===========  ===  ==============================
-record                             stage reached       WNS      TNS      hold   overflow     DRC  area
-=================================  ==================  =======  =======  =====  ===========  ===  ==============================
-``trial_synthesis.rst``            synthesis           0        \-       \-     \-           \-   5,725.6 um2 cells, 38,340 cells
-``place_first_netlist.rst``        global placement    -4.7     -11.6    \-     6 tracks     \-   53.9% of a 40,468 um2 core
-``power_grid_density.rst``         global placement    -20.2    -31.3    \-     1 track      \-   53.9% of a 40,468 um2 core
-=================================  ==================  =======  =======  =====  ===========  ===  ==============================
+=======================================  ==================  =======  =======  =====  ===========  ===  ==============================
+record                                   stage reached       WNS      TNS      hold   overflow     DRC  area
+=======================================  ==================  =======  =======  =====  ===========  ===  ==============================
+``trial_synthesis.rst``                  synthesis           0        \-       \-     \-           \-   5,725.6 um2 cells, 38,340 cells
+``place_first_netlist.rst``              global placement    -4.7     -11.6    \-     6 tracks     \-   53.9% of a 40,468 um2 core
+``power_grid_density.rst``               global placement    -20.2    -31.3    \-     1 track      \-   53.9% of a 40,468 um2 core
+``synthesis_margin_and_broadcast.rst``   global placement    -11.4    -11.4    \-     \-           \-   6,002.0 um2 cells, 39,732 cells
+=======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built.
