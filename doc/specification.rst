@@ -363,6 +363,40 @@ shift   both clocks 10 ns, ``scan_en`` = 1, clock gates enabled
 The scan chains hold at most 500 flops each, each chain within one clock
 domain, on ``scan_in[31:0]`` and ``scan_out[31:0]``.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixes the outline. The outline is sized
+from that netlist: 6,002.0 um2 of cells, 676.5 um2 of growth from the scan
+flops and 15,076.6 um2 of macros, at 53% utilization, with the height 1.25
+times the width.
+
+======  ======================  ==================
+area    width x height (um)     note
+======  ======================  ==================
+core    181.224 x 226.530       839 rows
+die     183.384 x 229.230       core plus 1.08 um and 1.35 um a side
+======  ======================  ==================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+Implementation limits
+---------------------
+
+These limits of the requirements are judged by the project's own checks, not
+by the sign-off command.
+
+=========================================  ==============================
+limit                                      value
+=========================================  ==============================
+SLVT cells                                 at most 32% of the cells
+scan chain length                          at most 500 flops, one clock
+                                           domain a chain
+routed wire, window register to its        at most 25 um
+lane's first stage
+=========================================  ==============================
+
 Pipeline offsets
 ----------------
 
