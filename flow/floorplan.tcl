@@ -67,12 +67,17 @@ set location(u_lvl_c) [list $x north R0]
 # The macro pins sit 0.060 um above a multiple of 0.048 um from the origin, so the
 # origin steps by the M4 pitch and is rounded into the core.
 set pitch_m4 0.048
+
+# Leave ten M4 pitches between stacked macros
+# The lowest pin of a fakeram lies 0.048 um above its edge, and its wire then
+# breaks M4 spacing to the obstruction of the macro below.
+set stack_gap [expr {10 * $pitch_m4}]
 foreach name {u_dly0 u_dly1 u_dly2 u_win0 u_lvl_b u_lvl_a u_lvl_c} {
   lassign $location($name) x where orientation
   switch [lindex $where 0] {
     south { set y [expr {ceil($core_ly / $pitch_m4) * $pitch_m4}] }
     north { set y [expr {floor(($core_uy - $height($name)) / $pitch_m4) * $pitch_m4}] }
-    above { set y [lindex [macro_box [dict get $macro_inst [lindex $where 1]]] 3] }
+    above { set y [expr {[lindex [macro_box [dict get $macro_inst [lindex $where 1]]] 3] + $stack_gap}] }
   }
   set inst [dict get $macro_inst $name]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
