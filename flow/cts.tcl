@@ -3,6 +3,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/clock_match.tcl
 read_db $layout_dir/5_place.odb
 read_constraints $::env(FUNC_SDC)
 source $platform/setRC.tcl
@@ -117,25 +118,8 @@ global_connect
 estimate_parasitics -placement
 
 # Delay the control clock to the core clock's latency
-# Every path between the two clocks already carries their 25 ps at the pins,
-# so the trees must not add their own difference. The control tree is about
-# 90 ps shorter, and buffers at its root make that up.
-set core_mean [mean_register_arrival clk ss]
-set control_net [[$block findBTerm axil_clk] getNet]
-set control_mean [mean_register_arrival axil_clk ss]
-set step 20.0
-for {set index 0} {$index < 12} {incr index} {
-  puts [format "clock match: clk %.1f ps, axil_clk %.1f ps at ss" $core_mean $control_mean]
-  if {$core_mean - $control_mean < $step / 2} {
-    break
-  }
-  insert_buffer -net $control_net -buffer_cell $clock_buffer -buffer_name axil_clk_delay -net_name axil_clk_delayed
-  detailed_placement
-  estimate_parasitics -placement
-  set previous $control_mean
-  set control_mean [mean_register_arrival axil_clk ss]
-  set step [expr {$control_mean - $previous}]
-}
+# The control tree comes out about 90 ps shorter than the core tree.
+match_control_clock $clock_buffer placed
 global_connect
 
 # Time against the built tree
@@ -151,6 +135,9 @@ report_corner_slack "before repair"
 # buffers on each input pin in the channels.
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Pull back first-stage cells that repair moved off their lane
+source flow/first_stage.tcl
 detailed_placement
 check_placement -verbose
 global_connect
