@@ -3,8 +3,16 @@ design = "design.json"
 
 [files]
 synth = "build/synth/callanderine_ltm.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/8_final.def"
+gds = "build/layout/8_final.gds"
+
+# Supply feed points
+# The SoC joins the M9 straps through bumps 50 um apart on each rail, the two
+# rails offset by half a pitch. Each bump feeds the nearest strap of its net.
+# The points are printed by scripts/power_sources.tcl from the final DEF.
+[power]
+sources.VDD = [["M9", 19.880, 25.000], ["M9", 73.880, 25.000], ["M9", 127.880, 25.000], ["M9", 171.080, 25.000], ["M9", 19.880, 75.000], ["M9", 73.880, 75.000], ["M9", 127.880, 75.000], ["M9", 171.080, 75.000], ["M9", 19.880, 125.000], ["M9", 73.880, 125.000], ["M9", 127.880, 125.000], ["M9", 171.080, 125.000], ["M9", 19.880, 175.000], ["M9", 73.880, 175.000], ["M9", 127.880, 175.000], ["M9", 171.080, 175.000], ["M9", 19.880, 225.000], ["M9", 73.880, 225.000], ["M9", 127.880, 225.000], ["M9", 171.080, 225.000]]
+sources.VSS = [["M9", 49.680, 50.000], ["M9", 103.680, 50.000], ["M9", 146.880, 50.000], ["M9", 49.680, 100.000], ["M9", 103.680, 100.000], ["M9", 146.880, 100.000], ["M9", 49.680, 150.000], ["M9", 103.680, 150.000], ["M9", 146.880, 150.000], ["M9", 49.680, 200.000], ["M9", 103.680, 200.000], ["M9", 146.880, 200.000]]
 
 [[mode]]
 name = "func"
