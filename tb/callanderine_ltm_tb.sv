@@ -974,12 +974,13 @@ module callanderine_ltm_tb;
   endtask
 
   // Read with its address taken at edge j, so the register is sampled at j + 2
-  task automatic read_at(int j, logic [11:0] address, logic [31:0] want);
+  // A hold keeps RREADY low until edge j + hold, and RDATA must keep the sample.
+  task automatic read_at(int j, logic [11:0] address, logic [31:0] want, int hold = 0);
     logic [31:0] data;
     logic [1:0] resp;
     if (j % 2 == 0 || edge_count > j - 2) fail($sformatf("bench: read at edge %0d cannot be placed", j));
     wait_edge(j - 2);
-    read_start(address, j, 0);
+    read_start(address, j, hold > 0 ? j + hold : 0);
     read_finish(data, resp);
     if (read_ar_edge != j) fail($sformatf("read at edge %0d was taken at %0d", j, read_ar_edge));
     if (resp !== OKAY || data !== want)
@@ -1123,7 +1124,8 @@ module callanderine_ltm_tb;
     start = odd_from(edge_count + 40);
     finish = start + frame_length(16);
     plan_frame(start, CASE_WORKLOAD_B, 16, MODE_BYPASS);
-    read_at(start - 2, ADDR_STATUS, CURVE_REFUSED | CURVES_INVALID);
+    read_at(start - 2, ADDR_STATUS, CURVE_REFUSED | CURVES_INVALID, 64);
+    note("STATUS read held across the TUSER edge kept its sample");
     wait_edge(start + 2000);
     expect_status(BUSY | CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS);
     reg_write(ADDR_CTRL, 32'h3);
