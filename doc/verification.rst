@@ -116,7 +116,9 @@ run                       drives                                          checks
                                                                           CURVE_UPDATE is set in flight; bypass while
                                                                           CURVE_UPDATE is set; BUSY at the TUSER edge and
                                                                           around the end; a write at a TUSER edge used
-                                                                          by that frame
+                                                                          by that frame; a STATUS read sampled at a TUSER
+                                                                          edge, with RREADY low for the next 62 edges,
+                                                                          keeps its RDATA while BUSY and CURVE_BYPASS rise
 ``bypass``                a frame with ENABLE 0, then one on the curves   output equals input with TUSER and TLAST, the
                           at the minimum blanking, ENABLE set in flight   same latency on the curves, no CURVE_BYPASS
 ``errors``                HEIGHT 8, 20 and 0, then one fault per frame:   each outcome and sticky bit, W1C with its
@@ -208,6 +210,108 @@ R2-2              ``curves``: a write refused after CURVE_UPDATE was set in flig
 R2-3              ``reset_core`` and ``reset_axil``: every edge of both reset intervals.
 ================  ==============================================================================
 
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 in
+control logic, and runs every bench run on each with the RTL assertions left
+out. A surviving mutant is answered with a better test, or with the reason why
+no pin can see it. The design and the draw are never changed to remove one.
+The two draws below were run on the RTL and bench of commit 21fd641.
+
+=========  ===========  =================  ============================
+draw       all modules  control logic      survivors
+=========  ===========  =================  ============================
+default    28 of 30     18 of 20           8, 23, 91, 108
+seed 2     28 of 30     19 of 20           0, 1, 98
+=========  ===========  =================  ============================
+
+One more control mutant of the default draw (95) was proved equivalent and
+replaced. In the seed 2 draw, mutant 97 (``rdata_q`` of the AXI4-Lite slave
+loaded in every cycle) survived until the ``curves`` run held a STATUS read
+across a TUSER edge. It is now caught there, because RDATA takes up BUSY while
+RVALID waits for RREADY.
+
+Every survivor was also applied by hand to a copy of the RTL. All eight runs
+pass on each copy, as the check found. Each copy was then run beside the
+unchanged RTL under random stimulus, with every output pin hashed at every
+edge. A seed drives 25 frames of 16, 24 or 32 lines on random curves, some in
+bypass, some at the minimum blanking and some after a gap, with dropped
+pixels, stray pixels while idle and a core reset at a random edge in about a
+third of the frames. Over 24 seeds every survivor agreed with the RTL at every
+edge, and a control mutant that the bench catches (default draw, 105)
+differed in every seed. The comparison bench and the mutated copies are kept
+out of the repository, so this evidence is a record and not a check.
+
+The survivors cannot be seen at the pins, for these reasons.
+
+========  =====================================  ==============================================
+draw      mutant                                 why no pin can see it
+========  =====================================  ==============================================
+default   8: ``enable_q`` stuck at 1 in          The level-2 wrapper's read register then also
+          ``read_q`` of ``u_lvl_c_wrap``         loads in cycles after no access, so a read is
+                                                 held for one cycle instead of until the next
+                                                 read. Every reader of ``u_lvl_c`` data samples
+                                                 it exactly three cycles after its own request:
+                                                 the G2 and G3 merges, the G3 taps, the L2
+                                                 column and the O3 rows. Taps loaded in slots
+                                                 without those reads feed no G3 write, live O3
+                                                 row or L2 job in either design.
+default   23: ``frame_busy`` stuck at 1 in the   The G1 reduce then also strobes while idle,
+          strobe of ``u_reduce_g1``              where ``cycle`` rests at 255 after a frame.
+                                                 Only its column registers and five-column
+                                                 history move, never its output, which needs a
+                                                 column phase that cycle 255 does not have. G1
+                                                 row 0 is made in slot 2 from columns strobed
+                                                 in that slot, with the first columns mirrored
+                                                 onto them, so nothing from the idle time is
+                                                 used.
+default   91: reset lost for ``g1_write_q``      A core reset while the flag is set (from cycle
+                                                 22 of an even slot from 2 to H to cycle 21 of
+                                                 the next slot) leaves it set, and the next
+                                                 frame then writes level-1 words 251 to 255 in
+                                                 cycles 2 to 18 of slot 0, with the last word
+                                                 read. At a frame start these words hold the
+                                                 previous frame's data anyway, and the frame
+                                                 writes every G1, O1 and O2 row before it reads
+                                                 it. The one older row that is read, the O1 row
+                                                 above the top in slot 29, is replaced by the
+                                                 live row.
+default   108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every tag that
+                                                 leaves the engine, also of jobs that no slot
+                                                 enabled, and of a level-0 window repeated in a
+                                                 cycle without a job. The collapse adds each
+                                                 level's coefficient one cycle after its own
+                                                 job arrives, when both designs hold the same
+                                                 value, and a repeated window gives the same
+                                                 coefficient. The other loads reach O0, O1 and
+                                                 O2 values that are neither sent, written nor
+                                                 taken live in those cycles. With assertions
+                                                 on, the arrival check of ``coef_store`` fires
+                                                 at once.
+seed 2    0: ``cycle - 54`` becomes              The L2 even-word address is bits 9:3 of the
+          ``cycle - 52`` for the L2 even word    difference, which is the same at every request
+                                                 cycle ``8x + 54``, and the address counts only
+                                                 while its port requests. The mutant is
+                                                 equivalent.
+seed 2    1: phase 5 also requests delay-line    Macro 1 then makes an extra read, at the
+          macro 1 while it reads macro 0         address of the macro 0 word, in a cycle when
+                                                 no stream uses macro 1. Every reader of macro
+                                                 1 samples its data three cycles after its own
+                                                 request, or five for the window row, and no
+                                                 extra read returns inside such a wait, so the
+                                                 extra word is never taken.
+seed 2    98: latch condition of                 The flag then follows the scheduler one cycle
+          ``g2_tap4_live_q`` inverted            late instead of being latched at cycle 21, so
+                                                 it takes the next slot's value in cycles 1 to
+                                                 21. There it serves only the last five G2
+                                                 columns of the slot before. The flag marks an
+                                                 input slot, which changes only between slots
+                                                 H - 1 and H, while G2 rows are built in even
+                                                 slots (``4j + 6``), so a G2 slot and the slot
+                                                 after it always agree.
+========  =====================================  ==============================================
+
 Readings of the documents
 -------------------------
 
@@ -245,3 +349,8 @@ What is not checked
   at 0.
 - Stimulus is directed and fixed. No run draws random values, so every run
   repeats exactly.
+- The RTL assertions of ``coef_store`` and the memory wrappers can fire at the
+  first two edges when the RTL starts from a random state, before the reset
+  has acted (seen in Verilator with ``--x-initial unique``). The bench starts
+  the RTL from zeros and the gate-level runs carry no assertions, so no
+  sign-off run is affected.
