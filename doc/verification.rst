@@ -271,12 +271,12 @@ default   91: reset lost for ``g1_write_q``      A core reset while the flag is 
                                                  the next slot) leaves it set, and the next
                                                  frame then writes level-1 words 251 to 255 in
                                                  cycles 2 to 18 of slot 0, with the last word
-                                                 read. At a frame start these words hold the
-                                                 previous frame's data anyway, and the frame
-                                                 writes every G1, O1 and O2 row before it reads
-                                                 it. The one older row that is read, the O1 row
-                                                 above the top in slot 29, is replaced by the
-                                                 live row.
+                                                 read and a stale G1 value. At a frame start
+                                                 these words hold the previous frame's data
+                                                 anyway, and the frame writes every G1, O1 and
+                                                 O2 row before it reads it. The one older row
+                                                 that is read, the O1 row above the top in slot
+                                                 29, is replaced by the live row.
 default   108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every tag that
                                                  leaves the engine, also of jobs that no slot
                                                  enabled, and of a level-0 window repeated in a
