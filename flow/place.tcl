@@ -24,10 +24,20 @@ source flow/first_stage.tcl
 # Stitch the scan chains by location
 source flow/stitch_scan.tcl
 
+# Put a buffer on every switching port and keep it through later repairs
+# Sign-off wants a buffer between each port and the logic behind it.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
+# Buffer scan_en by hand and give it a tree
+# The port is held by case analysis in both modes, so buffer_ports and plain
+# repair leave its 9,000 loads on the port net.
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_tree
+
 # Repair slew and load, then legalize
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
