@@ -1,0 +1,15 @@
+name,figure,value
+callanderine_ltm,bench_cycles_per_kpixel,2000
+callanderine_ltm,bench_latency_cycles,29731
+callanderine_ltm,cell_area_um2,7314.8
+callanderine_ltm,core_area_um2,41052.7
+callanderine_ltm,die_area_um2,42037.1
+callanderine_ltm,excepted_endpoints,0
+callanderine_ltm,exceptions,2
+callanderine_ltm,hold_slack_ns,0.004394
+callanderine_ltm,period_ns,0.941
+callanderine_ltm,power_mw,64.8845
+callanderine_ltm,setup_slack_ns,0.031083
+callanderine_ltm,synth_cells,39732
+callanderine_ltm,timed_endpoints,38630
+callanderine_ltm,wire_length_um,362393
