@@ -6,9 +6,8 @@ Callanderine-LTM is a flat ASAP7 hard macro whose seven SRAM macros fill about
 from the west edge through the delay line and the remap engine to the level
 memories and the output on the east edge. The control port sits on the north
 edge above the register file and the curve tables, and the scan ports sit on
-the south edge. This page gives the outline and how it is derived, where each
-macro and pin is placed, the power grid, and how the flow places the lane
-registers and stitches the scan chains.
+the south edge. The same flow takes the placed design through the clock tree
+and routing to the GDS and the hand-off views.
 
 Outline
 -------
@@ -61,7 +60,7 @@ u_dly1    R0      east of channel 1, pins west into channel 1
 u_dly2    MY      back to back with ``u_dly1``, pins east into channel 2
 u_win0    MY      east of channel 2 at the south edge, pins east into the engine
 u_lvl_b   R0      against the east and south edges, pins west
-u_lvl_a   R0      on top of ``u_lvl_b`` against the east edge, pins west
+u_lvl_a   R0      0.48 um above ``u_lvl_b`` against the east edge, pins west
 u_lvl_c   R0      against the north edge, a channel west of ``u_lvl_a``, pins west
 ========  ======  ==============================================================
 
@@ -74,7 +73,9 @@ output registers and no narrow gap opens between the two whatever the core
 height.
 
 Each macro origin steps by the M4 pitch of 0.048 um, so that its pins lie on
-M4 tracks, and is rounded into the core. The rows under each macro and 1 um
+M4 tracks, and is rounded into the core. ``u_lvl_a`` stands ten M4 pitches
+above ``u_lvl_b``, because the lowest pin of a fakeram lies 0.048 um above its
+edge and its wire would otherwise break M4 spacing to the macro below. The rows under each macro and 1 um
 around it are cut, so no cell stands in a halo. The macros obstruct M1 to M4
 only, so signals and the M5 and M6 straps cross them.
 
@@ -128,6 +129,13 @@ The block's supply pins are the M9 straps. A macro grid adds M5 straps at
 5.4 um over each macro, with vias down to its M4 supply rails and up to the
 core's M6 straps. The V6 cuts are spread to a pitch of 0.078 um and the V8
 cuts to 0.114 um, because the default via arrays break the deck's spacing.
+
+The SoC feeds the block through bumps that stand 50 um apart on each rail,
+with the VDD and VSS grids offset by half a pitch in both directions. For the
+sign-off drop analysis each bump is one feed point on the nearest M9 strap of
+its net, 20 for VDD and 12 for VSS. ``scripts/power_sources.tcl`` prints these
+points from the final DEF into the ``[power]`` table of the sign-off
+configuration. Run it again if the grid or the outline changes.
 
 Taps (``TAPCELL_ASAP7_75t_L``) are inserted at a distance of 25 um, with one
 at both ends of every row segment, so no site lies more than 25 um from a tap
@@ -184,6 +192,126 @@ window register's net, without its scan input, as an early view of the rule
 that each window register reaches its lane's first stage within 25 um of
 routed wire.
 
+Timing-driven placement drags part of each lane's first stage towards the
+curve broadcast in the north, up to 20 um from its window registers.
+``flow/first_stage.tcl`` therefore finds every cell between a lane's
+``window_q`` and its ``r1_*`` registers and pulls the ones left outside a box
+back into it, before legalization. The box spans the lane's window and R1
+columns and reaches 4.5 um above and below its register stack, which keeps it
+inside the 13 um band. The clock tree and routing stages run the same pull
+after each timing repair, and the repair on extracted wires moves no cells.
+
+Clock tree
+----------
+
+The two clocks enter on the north edge and get a tree each, built from
+``BUFx12_ASAP7_75t_L`` with the wire values of M5. The platform's clock wire
+estimate is 51 ohm/um against 19 ohm/um on M5, and with it the tree would be
+deeper than it needs to be.
+
+=============  =====  =========================================================
+clock          sinks  tree
+=============  =====  =========================================================
+``clk``        7,890  register tree of the whole core, SRAMs hung on its leaves
+``axil_clk``   1,390  AXI4-Lite registers and the 64 clock gates of the curve
+                      table with their 1,280 registers, behind a delay chain
+=============  =====  =========================================================
+
+The tree builder would give the SRAMs a tree of their own, clocked about
+150 ps before the registers around them. Their clock pins are therefore taken
+off ``clk`` before the tree is built. Each SRAM then gets a ``BUFx12`` of its
+own on the parent net of the register leaf nearest to its clock pin, because
+a fakeram clock pin loads 25 fF, as much as a whole leaf of registers. The
+SRAM pins then switch within about 10 ps of the register mean.
+
+Every path between ``clk`` and ``axil_clk`` already carries the 25 ps that the
+SoC allows between the two clock pins, so the two trees must not add a
+difference of their own. The ``axil_clk`` tree is about 70 ps shorter than
+the ``clk`` tree, and buffers are added at its root until the mean arrival at
+its registers lies within half a buffer of the ``clk`` mean at SS. The routed
+``clk`` tree comes out about 20 ps faster than the estimate, so the routing
+stage matches the trees again on extracted wires and takes out a buffer if
+``axil_clk`` is then late.
+
+Once the tree stands, the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean clock
+arrival. Setup and hold are then repaired with SS and FF loaded together, the
+LVT, RVT and SLVT cells of each and the SRAM views. Repair picks RVT where
+slack allows, and SLVT stays under 5% of the cells against the 32% limit. The
+SRAM inputs need 50 ps of hold at every corner, which hold repair meets with
+buffers between the wrapper registers and the macro pins. The tree stage adds
+about 2,500 hold buffers in all. ``scan_en`` reaches the scan flops and the
+clock gates through a buffer tree.
+
+``flow/reports.tcl`` writes the latency and skew of each clock at each corner,
+for the registers and for the SRAM clock pins apart, into
+``build/layout/reports/*_clock_tree.rpt``. Clock gates are left out, because
+their latency follows the registers behind them.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7. M1 holds the cell pins and rails
+and gives the global router no tracks, and M8 and M9 carry only the supply
+mesh. The routing stage runs the global route, repairs setup and hold on the
+global routes, fills every row with ``FILLER`` cells of each flavor, routes in
+detail and repairs once more on extracted wires. Fill goes in before detailed
+routing, because fill placed after it can break spacing to the wires. ASAP7
+has no antenna rules, and the antenna check is run to show that it finds
+nothing.
+
+The detailed route is written only after a last incremental route, because
+extraction drops the router's patches. Parasitics come from the platform's
+``rcx_patterns.rules``, the one rule set that ASAP7 has.
+
+Final layout and views
+----------------------
+
+The final stage checks supplies, macros, placement, wiring and constraints
+once more, and writes ``8_final.odb``, ``8_final.def`` and the netlist
+``8_final.v`` without taps and fill. KLayout streams the DEF into
+``8_final.gds`` with the platform's layer map and merges the cell GDS, keeping
+every cell as an instance. The fakerams ship no GDS and stay empty cells. The
+technology file for KLayout is written into ``build/layout`` beside the DEF,
+because it names its LEF files relative to the DEF's folder.
+
+``make views`` writes the hand-off views into ``build/views``:
+
+==============================  ================================================
+file                            content
+==============================  ================================================
+``callanderine_ltm.lef``        abstract of the block
+``callanderine_ltm_ss.lib``     timing model at SS, and ``_tt`` and ``_ff``
+``callanderine_ltm.v``          final netlist without taps and fill
+``callanderine_ltm.spef``       parasitics extracted with the platform's rules
+``callanderine_ltm.sdc``        ``func`` constraints as timed on the layout
+==============================  ================================================
+
+Each timing model is written in a session that loads only its own corner,
+because with several corners loaded the fast model takes the slow
+clock-to-output. The models are written from the ``func`` constraints without
+``set_driving_cell``, whose cell the writer would count into every arc. In
+these sessions the inputs switch with ideal edges, so input hold reads about
+9 ps short, which the top's own drivers make up.
+
+Window register wires
+---------------------
+
+``scripts/window_wires.tcl`` reads the final DEF and, for every lane's
+``window_q`` bit, follows the routed wire of its net from the register's
+``QN`` pin to the lane's first-stage pins. It splits the wire at every joint,
+finds the shortest routed path to each first-stage pin, and sums the wire of
+the tree those paths form. Buffers that repair put in the way are followed to
+the pins behind them, and the scan input of the next flop in the chain is left
+out. A register fails if that wire exceeds 25 um or if a pin is not reached.
+``build/layout/window/window_wires.rpt`` gives each register's site, its
+first-stage pins, the tree's wire and the longest path.
+
+``make window-wires`` runs the check on the final DEF and then on a copy in
+which ``scripts/window_wires_bad.tcl`` has moved one window register 40 um
+east and drawn an M1 wire back to its old pin. The target fails unless the
+check passes the final DEF and rejects the copy.
+
 Running the flow
 ----------------
 
@@ -201,7 +329,21 @@ target                    script          result
 ``make place``            place           placed design, chains, timing, congestion
 ``make place-picture``    picture         ``build/layout/place.png``
 ``make floorplan-check``  (CI check)      the rules below on the floorplan and the placement
+``make cts``              cts             both clock trees, setup and hold repaired
+``make route``            route           routed design ``7_route``
+``make final``            final           ``8_final.odb``, ``.def`` and ``.v``
+``make gds``              (KLayout)       ``build/layout/8_final.gds``
+``make views``            view_timing,    ``build/views``, see `Final layout and views`_
+                          view_block
+``make window-wires``     (own check)     ``build/layout/window/window_wires.rpt``
+``make layout-picture``   layout_picture  ``doc/layout.png``
 ========================  ==============  ==================================================
+
+The stages from ``make cts`` on load the SS and FF libraries together and
+report setup and hold at both corners, with the worst paths in
+``build/layout/reports/``. From the placed design to the GDS the flow takes
+about three minutes on 8 threads (tree 30 s, routing 80 s, final 12 s, GDS
+30 s). The log of each stage ends with the time it took.
 
 Every stage stops with an error on what CI must not pass: a query in the
 SDC that matches nothing, a macro that is rotated or leaves the core, a supply
@@ -241,22 +383,21 @@ scan chains                 32 chains, every scan flop in one, at most 500 flops
 Current figures
 ---------------
 
-For the netlist of 38,236 cells and 8,488 flops the derivation gives:
+The outline was fixed at RTL freeze for the netlist of 39,732 cells and 9,280
+flops:
 
 =========================  ==============================
 quantity                   value
 =========================  ==============================
-cell area                  5,715.2 um2
-scan growth                618.8 um2
+cell area                  6,002.0 um2
+scan growth                676.5 um2
 macro area                 15,076.6 um2
-core area at 53%           40,397.3 um2
-core                       179.928 x 224.910 um, 833 rows
-die                        182.088 x 227.610 um
-utilization                52.91%
-engine array               79.18 to 151.29 um by 102.99 to 167.99 um
-lane tile                  14.42 x 13.00 um
+core                       181.224 x 226.530 um, 839 rows
+die                        183.384 x 229.230 um
+utilization                52.99%
+engine array               79.18 to 152.58 um by 102.99 to 167.99 um
+lane tile                  14.68 x 13.00 um
 =========================  ==============================
 
-The RTL is not frozen yet, so ``flow/outline.tcl`` is not committed and each
-run derives it from its netlist. The placement and timing figures of each run
-are recorded in ``runs/``.
+``flow/outline.tcl`` holds the outline and is committed. The placement,
+routing and timing figures of each run are recorded in ``runs/``.
