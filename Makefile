@@ -136,14 +136,16 @@ early: $(EARLY_INPUT)
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The whole run also takes the project's own checks, and fails if either fails.
-signoff:
+# The whole run builds the layout to GDS, then runs the sign-off and the
+# project's own checks, and fails if any of them fails.
+signoff: $(FINAL_GDS)
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory window-wires || status=1; \
 	exit $$status
 
 # Continuous integration
-CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check
+CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 
 ci:
 	@passed=0; \

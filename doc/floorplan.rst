@@ -275,7 +275,8 @@ every cell as an instance. The fakerams ship no GDS and stay empty cells. The
 technology file for KLayout is written into ``build/layout`` beside the DEF,
 because it names its LEF files relative to the DEF's folder.
 
-``make views`` writes the hand-off views into ``build/views``:
+``make views`` builds the GDS and writes the other hand-off views into
+``build/views``:
 
 ==============================  ================================================
 file                            content

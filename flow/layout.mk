@@ -138,7 +138,7 @@ VIEWS_DIR := build/views
 VIEW_SDC := $(VIEWS_DIR)/view_constraints.sdc
 VIEW_ENV := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC)
 
-views: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).lef
+views: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP)_ff.lib $(VIEWS_DIR)/$(TOP).lef
 
 $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
