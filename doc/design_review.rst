@@ -73,7 +73,7 @@ First review
      - Floorplan check in CI (macro positions, channels, utilization).
    * - DR-11
      - medium, not changed
-     - The locked cell limit lets 150,000 cells pass.
+     - The sign-off cell limit lets 150,000 cells pass.
      - Not changed: the limit is a ceiling. The planned 50,000 placed cells are tracked in runs/ and the README.
      - Trial synthesis record; placed cell count in the README's table of targets.
 

@@ -38,10 +38,11 @@ after its address. It knows BUSY at every edge, so it can tell whether a
 curve write must be refused.
 
 The first output pixel of a run fixes the latency. It must lie between
-29 lines (29,696 cycles) and the locked goal of 40,960 cycles, and every later
-pixel of the run, in every frame, must arrive at that same latency. A frame on
-the curves must match the case's ``.out.hex`` file. A frame in bypass must
-match the pixels that the block took, with a missing pixel taken as 0.
+29 lines (29,696 cycles) and the specification's limit of 40,960 cycles, and
+every later pixel of the run, in every frame, must arrive at that same
+latency. A frame on the curves must match the case's ``.out.hex`` file. A
+frame in bypass must match the pixels that the block took, with a missing
+pixel taken as 0.
 
 The bench drives bits 15:12 of ``s_axis_tdata`` with a changing pattern and
 puts other values on the data, address and strobe lines while their VALID is

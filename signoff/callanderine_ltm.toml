@@ -22,7 +22,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Port budgets that the locked limits leave to the implementation
+# Port budgets that the specification's limits leave to the implementation
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
