@@ -12,7 +12,10 @@ record                                   stage reached       WNS      TNS      h
 ``place_first_netlist.rst``              global placement    -4.7     -11.6    \-     6 tracks     \-   53.9% of a 40,468 um2 core
 ``power_grid_density.rst``               global placement    -20.2    -31.3    \-     1 track      \-   53.9% of a 40,468 um2 core
 ``synthesis_margin_and_broadcast.rst``   global placement    -11.4    -11.4    \-     \-           \-   6,002.0 um2 cells, 39,732 cells
+``first_full_pass.rst``                  whole sign-off      +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The WNS of synthesis is its own estimate of the layout. Hold is not timed
-before the clock tree is built.
+before the clock tree is built, and is at FF once it is. The figures of the
+whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
+leaves out the rule classes that stock blocks break too.
