@@ -18,7 +18,7 @@ propagated once the trees exist.
 stage                  setup SS     TNS     hold FF      note
 =====================  ===========  ======  ===========  ======================
 clock tree, before     -34.5        -57.1   -34.5        hold TNS -12,854.7 ps
-clock tree, repaired   +30.6        0       +5.3
+clock tree, repaired   +30.6        0       +5.3         2,487 hold buffers
 global route           -4.4         -4.4    -3.1
 global route repaired  +20.8        0       +5.8         1,345 hold buffers
 detailed route         +25.5        0       +6.8         0 violations
@@ -26,8 +26,8 @@ final                  +25.5        0       +7.7
 sign-off               +31.1        0       +4.4         extracted, 5% OCV
 =====================  ===========  ======  ===========  ======================
 
-Global routing started with 9,326 tracks of overflow and ended with none after
-the incremental passes. Detailed routing on M2 to M7 ended with 0 violations
+Global routing started with 6,662 tracks of overflow and ended with none after
+its rip-up passes. Detailed routing on M2 to M7 ended with 0 violations
 and 0 antenna violations, with 362,393 um of wire and 515,763 vias. M8 and M9
 carry only the power grid.
 
