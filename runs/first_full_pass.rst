@@ -119,7 +119,9 @@ What the run does not show
 
 The SRAMs have typical views only, so every path through a macro and the
 power and IR figures are estimates. The design rule deck ran on 88 of the
-die's 437 windows at the default seed. ASAP7 has no LVS deck, so LVS traced
+die's 437 windows at the default seed. Four more draws on the same GDS
+(``--only drc`` with seeds 2 to 5, 88 windows each, which may overlap) also
+found nothing outside the stock rule classes. ASAP7 has no LVS deck, so LVS traced
 the GDS's metal and vias to the cells' pins and extracted no device. The RTL
 equivalence rests on 20,000 random cycles for 399 of its 28,551 compare
 points. Power leaves out glitches, because the activity comes from a run
