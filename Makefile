@@ -14,7 +14,6 @@ TOP := $(DESIGN_TOP)
 DESIGN_FILES := $(shell python3 scripts/design_field.py files)
 CLOCKS := $(shell python3 scripts/design_field.py clocks)
 MACROS := $(shell python3 scripts/design_field.py macros)
-THREADS ?= $(shell nproc)
 
 # Kit and sign-off
 FLOW_HOME ?= /opt/orfs/flow
@@ -90,6 +89,10 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.stamp
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_RESETS := $(if $(filter $(DESIGN_TOP),$(TOP)),$(shell python3 scripts/design_field.py resets))
+
+# Pin the thread count, as the layout does, so that every machine runs the same
+# job. Runs at 4, 8 and 15 threads gave the same netlist byte for byte.
+SYNTH_THREADS := 8
 
 synth: $(SYNTH_NETLIST)
 
