@@ -58,3 +58,9 @@ max = 2000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40960
+
+# Outline fixed at RTL freeze: 53% starting utilization, height 1.25 x width,
+# die 183.384 x 229.230 um
+[[goal]]
+figure = "die_area_um2"
+max = 42040
