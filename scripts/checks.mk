@@ -127,3 +127,22 @@ scan-shift-netlist: $(CELL_MODELS)
 	else \
 	  echo "scan-shift: FAILED (exit $$status), see $$log"; exit 1; \
 	fi
+
+# Timing excerpt for the run record
+# Reads the final database with the sign-off's parasitics of the same layout.
+EXCERPT_DIR := build/excerpt
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+
+.PHONY: timing-excerpt
+
+timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl
+	@mkdir -p $(EXCERPT_DIR)
+	@for mode in func shift; do \
+	  echo "timing-excerpt: $$mode"; \
+	  env LAYOUT_DIR=$(CHECKS_LAYOUT_DIR) LAYOUT_THREADS=4 EXCERPT_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	    EXCERPT_SDC=constraints/$$mode.sdc EXCERPT_MODE=$$mode $(ROUTER) scripts/timing_excerpt.tcl \
+	    > $(EXCERPT_DIR)/$$mode.log 2>&1 || { tail -5 $(EXCERPT_DIR)/$$mode.log; exit 1; }; \
+	  grep -q '^excerpt: done' $(EXCERPT_DIR)/$$mode.log || { echo "timing-excerpt: $$mode did not finish"; exit 1; }; \
+	  grep -A5 '^excerpt: ' $(EXCERPT_DIR)/$$mode.log | grep -v '^--' | grep -v 'excerpt: done' > $(EXCERPT_DIR)/$$mode.txt; \
+	done
+	@echo "timing-excerpt: written to $(EXCERPT_DIR)"

@@ -1,0 +1,65 @@
+# Timing excerpt for the run record
+
+source flow/corners.tcl
+source flow/checks.tcl
+read_db $layout_dir/8_final.odb
+set ::clock_tree_built 1
+set parasitics $::env(EXCERPT_PARASITICS)
+foreach corner {ss ff} {
+  read_spef -corner $corner $parasitics/[string toupper $corner].spef
+}
+read_constraints $::env(EXCERPT_SDC)
+set_propagated_clock [all_clocks]
+set mode $::env(EXCERPT_MODE)
+
+# Print one line a path
+proc path_lines {title paths} {
+  puts "excerpt: $title"
+  if {![llength $paths]} {
+    error "excerpt: no path for $title"
+  }
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts [format "  %8.1f ps  %s -> %s" [get_property $path slack] $start $end]
+  }
+}
+
+# Worst paths of the mode
+# The constraints count in ps, so slack prints in ps.
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 5 -sort_by_slack]
+    path_lines "$mode $corner $delay, five worst" [lrange $paths 0 4]
+  }
+}
+
+# Crossings between the two clocks, register to register
+set core_clock_pins [all_registers -clock [get_clocks clk] -clock_pins]
+set axil_clock_pins [all_registers -clock [get_clocks axil_clk] -clock_pins]
+set core_data_pins [all_registers -clock [get_clocks clk] -data_pins]
+set axil_data_pins [all_registers -clock [get_clocks axil_clk] -data_pins]
+foreach corner {ss ff} {
+  foreach delay {max min} {
+    path_lines "$mode $corner $delay, clk to axil_clk registers" \
+      [find_timing_paths -corner $corner -path_delay $delay -from $core_clock_pins -to $axil_data_pins -group_path_count 3 -sort_by_slack]
+    path_lines "$mode $corner $delay, axil_clk to clk registers" \
+      [find_timing_paths -corner $corner -path_delay $delay -from $axil_clock_pins -to $core_data_pins -group_path_count 3 -sort_by_slack]
+  }
+}
+
+# Hold at every macro input
+set macro_inputs {}
+foreach inst [get_cells -filter "ref_name =~ fakeram*" *] {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {![string match */clk [get_full_name $pin]]} {
+      lappend macro_inputs $pin
+    }
+  }
+}
+foreach corner {ff ss} {
+  set paths [find_timing_paths -corner $corner -path_delay min -to $macro_inputs -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  puts "excerpt: $mode $corner min, macro inputs [llength $macro_inputs]"
+  path_lines "$mode $corner min, three worst macro inputs" [lrange $paths 0 2]
+}
+puts "excerpt: done"
