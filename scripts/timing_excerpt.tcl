@@ -62,4 +62,17 @@ foreach corner {ff ss} {
   puts "excerpt: $mode $corner min, macro inputs [llength $macro_inputs]"
   path_lines "$mode $corner min, three worst macro inputs" [lrange $paths 0 2]
 }
+# Settling of scan_en
+# Both modes hold scan_en by case analysis, so its own budget is measured here
+# with the case lifted and the pin timed from clk with no outside delay.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  foreach corner {ss ff} {
+    foreach delay {max min} {
+      path_lines "$mode $corner $delay, scan_en with no outside delay" \
+        [find_timing_paths -corner $corner -path_delay $delay -from [get_ports scan_en] -group_path_count 3 -sort_by_slack]
+    }
+  }
+}
 puts "excerpt: done"
