@@ -17,6 +17,11 @@ SIMULATE = poppy sim --top $(BENCH_TOP) --timescale $(BENCH_TIMESCALE) --seed 1
 check_simulate = poppy sim --top $(1) --timescale $(BENCH_TIMESCALE) --seed 1
 CHECK_NETLIST_OPTIONS = -nospecify
 
+# Simulator for the long runs, as $(call long_simulate,TOP)
+# Left alone it starts a thread for every core. Three simulating and building
+# threads and the main one keep a run within four.
+long_simulate = $(call check_simulate,$(1)) --threads 3 --build-threads 3
+
 # Place and route
 ROUTER = laypnr -no_init -no_splash -exit
 
