@@ -112,6 +112,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 # Project checks
 -include scripts/checks.mk
 -include tests/tall_frames.mk
+-include tests/faults/faults.mk
 
 # Equivalence
 # The last netlist of the flow is proved, or the synthesized one while no

@@ -187,6 +187,162 @@ axil           1,121     0               91      102
 The eight runs took 8.5 s together in Verilator, against the sign-off's limit
 of 40 s.
 
+Assertions
+----------
+
+The RTL carries immediate assertions that only the simulators run. Each one
+sits in a clocked block of its module and reports with ``$error``, which fails
+the run. Synthesis passes over them and over the registers that only they
+read. ``make synth`` on the RTL that added the O2 ring check and the reset
+flags wrote a netlist with the same sha256 as the one before it
+(``d152b4a94a72b435fece60459caeb79081c00c694679093175c8658b02c4eb67``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - module
+     - holds
+     - judged at
+   * - ``coef_store``
+     - A level-0 coefficient arrives in an odd cycle, level 1 in ``4x + 20``
+       and level 2 in ``8x + 86``, each with its own column. No tag carries
+       level code 3.
+     - every coefficient of a frame
+   * - ``sram_2048x39``, ``sram_256x128``, ``sram_256x64``
+     - At most one port requests in a cycle.
+     - every cycle
+   * - ``level1_memory``, G1 ring
+     - Neither the G2 build beside a G1 write nor the L1 windows of the next
+       slot select the ring slot being replaced.
+     - cycle 21 of a G1 slot, cycle 1 of the next L1 slot
+   * - ``level1_memory``, O2 ring
+     - Every O2 row goes to a ring slot that is free, and every O1 row reads
+       the O2 rows it needs (see below).
+     - cycle 85 of an O2 slot, cycle 3 of an L1 slot
+   * - ``level2_memory``
+     - No G3 tap, L2 tap or O3 row reads the G2 or G3 ring slot that is
+       written in the same slot.
+     - cycle 57
+
+The O2 ring check keeps its own record of the O2 row in each of the three
+ring slots, counted from 0 at the start of every frame. When the O2 write of
+slot ``4k + 22`` starts (cycle 85), its ring slot must be 0, 1 or 2, and it
+must be empty or hold a row at least three rows older than row ``k``. In
+cycle 3 of the slot of O1 row ``n`` (slot ``2n + 27``), every tap that the
+expand uses must name the ring slot that holds its row. With ``m = n / 2``
+rounded down, these are rows ``m - 1``, ``m`` and ``m + 1`` for even ``n``,
+and ``m`` and ``m + 1`` on the last two taps for odd ``n``. Row -1 is
+mirrored onto row 1, and a row past the last one written is mirrored about
+that last row.
+
+The L1 window part of the G1 ring check and the L2 tap part of the
+level-2 check act only in taller frames. G1 writes and L1 windows share slots
+only at 32 lines (the ``tall`` case), and G2 writes and L2 windows only from
+24 lines.
+
+Start state
+~~~~~~~~~~~
+
+Every check waits until its module has sampled its reset low at least once.
+All of them are in the ``clk`` domain and take the core reset after its
+synchronizer. The flag that records this, ``reset_seen``, has a start value
+of 0, so a random start state is never judged. Because only assertions read
+the flag, synthesis drops it. The synthesis log notes the start value once
+for each of the ten flags.
+
+The figures below are from runs on the RTL that added the O2 ring check, on
+top of commit c9c1716. The bench was run from the simulator's random
+two-state start of ``callanderine_ltm``, in which every register and memory
+of the design is drawn from a seed and the bench starts as usual.
+
+======================  ============  ======================================  ===========
+RTL                     run           seeds                                   runs failed
+======================  ============  ======================================  ===========
+before the reset flags  ``axil``      1 to 60                                 7
+with the reset flags    ``axil``      1 to 60                                 0
+with the reset flags    ``workload``  1 to 10, 15, 26, 31, 33, 44, 45 and 52  0
+======================  ============  ======================================  ===========
+
+The seven failures were ``coef_store`` assertions at the first two edges,
+before the synchronized reset had reached the module. In Verilator, built with
+``--x-initial unique`` and run with ``+verilator+rand+reset+2``, seeds 1 to
+30 of ``axil`` failed 10 times before the change (``coef_store`` and
+``sram_2048x39``) and never after it. The eight runs also pass there from the
+usual start.
+
+Seeded faults
+~~~~~~~~~~~~~
+
+Every check was seen to fire on a fault in the design. Each patch in
+``tests/faults`` seeds one fault, and names the run that shows it and the
+message that the run must print. To repeat them, run this from the project's
+root::
+
+   make assertion-faults
+
+It applies each patch to its own copy of the RTL under ``build/assertion_faults``
+(``FAULT_DIR`` moves it), makes the named run on the simulator, and passes
+only if every run fails and prints its message. A run that stops on pixel
+mismatches before the check acts counts as a miss, so the faults of the two
+checks that need taller frames use the ``cases`` run with
+``+max_errors=1000000``. All 15 faults were caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - patch
+     - fault
+     - message seen
+   * - ``coef_level0_cycle``
+     - level-0 jobs leave in even cycles
+     - ``coef_store: level-0 coefficient in cycle 86``
+   * - ``coef_level1_column``
+     - level-1 tags name the column before
+     - ``coef_store: level-1 coefficient for column 255 in cycle 20``
+   * - ``coef_level2_column``
+     - level-2 tags name the column before
+     - ``coef_store: level-2 coefficient for column 127 in cycle 86``
+   * - ``coef_no_level``
+     - level-2 jobs carry level code 3
+     - ``coef_store: coefficient without a level``
+   * - ``delay_line_two_phases``
+     - the input row write moves onto the first G1 read
+     - ``sram_2048x39 0: ports 000011 request in one cycle``
+   * - ``window_store_two_ports``
+     - the window store read moves onto its write cycles
+     - ``sram_256x128 0: ports 11 request in one cycle``
+   * - ``level2_two_ports``
+     - the L2 even-word read moves onto the even-word read
+     - ``sram_256x64: ports 0001001 request in one cycle``
+   * - ``g2_tap_on_g1_write``
+     - the G2 build taps move one G1 ring slot on
+     - ``level1_memory: G2 tap 3 reads G1 ring slot 2 as it is written``
+   * - ``l1_tap_on_g1_write`` (``cases``)
+     - the L1 window taps move one G1 ring slot back
+     - ``level1_memory: L1 tap 0 reads G1 ring slot 14 after it was replaced``
+   * - ``g3_tap_on_g2_write``
+     - the G3 build taps move one G2 ring slot on
+     - ``level2_memory: G3 tap 3 reads G2 ring slot 2 as it is written``
+   * - ``l2_tap_on_g2_write`` (``cases``)
+     - the L2 window taps move two G2 ring slots on
+     - ``level2_memory: L2 tap 4 reads G2 ring slot 4 as it is written``
+   * - ``o3_on_g3_write``
+     - the center O3 tap of odd O2 rows moves one G3 ring slot on
+     - ``level2_memory: O3 row read from G3 ring slot 1 as it is written``
+   * - ``o2_outside_ring``
+     - every O2 row goes to ring slot 3
+     - ``level1_memory: O2 row 0 goes to ring slot 3, outside the ring``
+   * - ``o2_two_row_ring``
+     - the O2 rows go to a ring of two slots
+     - ``level1_memory: O2 row 2 replaces row 0 in ring slot 0 before its last
+       read``
+   * - ``o2_wrong_row``
+     - the center O2 tap of even O1 rows reads the next row's ring slot
+     - ``level1_memory: O1 row 0 takes O2 tap 1 from ring slot 1, which does
+       not hold O2 row 0``
+
 Design-review findings
 ----------------------
 
@@ -346,12 +502,13 @@ What is not checked
 - BUSY and curve writes within three edges after ``rst_n`` is first sampled
   0. The bench makes no access there.
 - A CTRL or HEIGHT write judged at the edge of a TUSER.
-- Input faults in a bypassed frame, heights above 32, and a TUSER with TVALID
-  at 0.
+- Input faults in a bypassed frame, and a TUSER with TVALID at 0.
+- Heights above 32 lines in the sign-off bench. The tall-frame runs
+  (``make tall-frames``, part of ``make signoff``) send one frame of 4,088
+  lines and two of 1,088 lines at the minimum blanking, bit exact, on the RTL
+  only and without input faults, bypass or resets.
 - Stimulus is directed and fixed. No run draws random values, so every run
   repeats exactly.
-- The RTL assertions of ``coef_store`` and the memory wrappers can fire at the
-  first two edges when the RTL starts from a random state, before the reset
-  has acted (seen in Verilator with ``--x-initial unique``). The bench starts
-  the RTL from zeros and the gate-level runs carry no assertions, so no
-  sign-off run is affected.
+- The assertions run on the RTL only, because the gate-level runs carry none.
+  The random-start runs and the seeded faults are not part of ``make bench``,
+  CI or the sign-off.

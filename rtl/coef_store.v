@@ -31,8 +31,15 @@ module coef_store (
   wire [9:0] l1_position = cycle - 10'd20;
   wire [9:0] l2_position = cycle - 10'd86;
 
+  // Hold the checks until the reset has been sampled
+  // A simulation may start from a random state, so the flag has a start
+  // value. Synthesis drops it because only the assertions read it.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && frame_busy && coef_valid) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen && frame_busy && coef_valid) begin
       case (coef_tag[15:14])
         2'd0:
           assert (cycle[0])

@@ -197,6 +197,16 @@ module level1_memory (
     end
   end
 
+  // Hold the checks until the reset has been sampled
+  // A simulation may start from a random state, so the flag has a start
+  // value. Synthesis drops it because only the assertions read it.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // Check the G1 ring order
   // The ring slot that a G1 row replaces held the oldest row, which the L1
   // windows of the slot before were the last to read. Neither the G2 build
@@ -215,15 +225,66 @@ module level1_memory (
   end
 
   always @(posedge clk) begin
-    if (rst_n && frame_busy && cycle == 10'd21 && g1_write && g2_build) begin
+    if (rst_n && reset_seen && frame_busy && cycle == 10'd21 && g1_write && g2_build) begin
       for (tap = 1; tap < 4; tap = tap + 1)
         assert (g2_tap_field[4*tap +: 4] != g1_write_field)
           else $error("level1_memory: G2 tap %0d reads G1 ring slot %0d as it is written", tap, g1_write_field);
     end
-    if (rst_n && frame_busy && cycle == 10'd1 && l1_window && ring_written) begin
+    if (rst_n && reset_seen && frame_busy && cycle == 10'd1 && l1_window && ring_written) begin
       for (tap = 0; tap < 5; tap = tap + 1)
         assert (l1_tap_field[4*tap +: 4] != ring_written_field)
           else $error("level1_memory: L1 tap %0d reads G1 ring slot %0d after it was replaced", tap, ring_written_field);
+    end
+  end
+
+  // Check the O2 ring
+  // The checks keep their own record of the O2 row in each ring slot,
+  // counted from 0 in every frame, with -1 for a slot not yet written. An O2
+  // row may replace only a row at least three rows older. O1 row n takes O2
+  // rows n/2 - 1 to n/2 + 1, or n/2 and n/2 + 1 on its last two taps for odd
+  // n, mirrored at the top and at the last row written.
+  integer o2_made;
+  integer o2_held [0:2];
+  integer o1_row;
+  integer ring_slot;
+  integer o2_wanted;
+
+  always @(posedge clk) begin
+    if (!rst_n || !frame_busy) begin
+      o2_made <= 0;
+      o1_row  <= 0;
+      for (ring_slot = 0; ring_slot < 3; ring_slot = ring_slot + 1)
+        o2_held[ring_slot] <= -1;
+    end else begin
+      if (cycle == 10'd85 && o2_write_q && o2_write_slot_q < 2'd3) begin
+        o2_held[o2_write_slot_q] <= o2_made;
+        o2_made <= o2_made + 1;
+      end
+      if (cycle == 10'd3 && l1_window)
+        o1_row <= o1_row + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && frame_busy && cycle == 10'd85 && o2_write_q) begin
+      assert (o2_write_slot_q < 2'd3)
+        else $error("level1_memory: O2 row %0d goes to ring slot %0d, outside the ring", o2_made, o2_write_slot_q);
+      assert (o2_write_slot_q == 2'd3 || o2_held[o2_write_slot_q] < 0 || o2_held[o2_write_slot_q] + 3 <= o2_made)
+        else $error("level1_memory: O2 row %0d replaces row %0d in ring slot %0d before its last read",
+                    o2_made, o2_held[o2_write_slot_q], o2_write_slot_q);
+    end
+    if (rst_n && reset_seen && frame_busy && cycle == 10'd3 && l1_window) begin
+      for (tap = 0; tap < 3; tap = tap + 1) begin
+        o2_wanted = o1_row / 2 + tap - 1;
+        if (o2_wanted < 0)
+          o2_wanted = -o2_wanted;
+        if (o2_wanted >= o2_made)
+          o2_wanted = 2 * (o2_made - 1) - o2_wanted;
+        if (tap > 0 || o1_row % 2 == 0)
+          assert (o2_read_slot[2*tap +: 2] < 2'd3 && o2_held[o2_read_slot[2*tap +: 2]] == o2_wanted)
+            else $error("level1_memory: O1 row %0d takes O2 tap %0d from ring slot %0d, which does not hold O2 row %0d",
+                        o1_row, tap, o2_read_slot[2*tap +: 2], o2_wanted);
+      end
     end
   end
 

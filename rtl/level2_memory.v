@@ -214,8 +214,15 @@ module level2_memory (
   // Check the ring order
   // A G2 or G3 row replaces the oldest row of its ring, which no read of the
   // same slot may select, apart from taps that take the live row instead.
+  // The checks wait for the first sampled reset, because a simulation may
+  // start from a random state. The flag has a start value for the same
+  // reason, and synthesis drops it because only the assertions read it.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && frame_busy && cycle == 10'd57) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen && frame_busy && cycle == 10'd57) begin
       for (tap = 0; tap < 5; tap = tap + 1) begin
         if (g2_write && g3_build && tap >= 1 && tap <= 3)
           assert (g3_tap_slot[3*tap +: 3] != g2_write_slot)

@@ -72,8 +72,15 @@ module sram_256x64 #(
   end
 
   // Check one access a cycle
+  // The check waits for the first sampled reset, because a simulation may
+  // start from a random state. The flag has a start value for the same
+  // reason, and synthesis drops it because only the assertion reads it.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert ((request & (request - 1'b1)) == 0)
         else $error("sram_256x64: ports %b request in one cycle", request);
     end
