@@ -25,7 +25,7 @@ First review
      - high
      - The level memories held 72,900 bits of rows in 65,536, and fixed coefficient-row slots were overwritten before they were read.
      - Level-1 and level-2 rows are computed when the O row that uses them is made, so no coefficient row is stored. One memory word is one column of every kept row: 252 of 256 bits at level 1, 120 of 128 at level 2.
-     - Workload run over back-to-back frames, bit exact; the ring assertions in the level memories, which check only that a ring slot being written is not read in the same slot (the O2 ring has none).
+     - Workload run over back-to-back frames, bit exact; the ring assertions in the level memories, which check that a ring slot being written is not read in the same slot, and the O2 ring assertion, which checks that every O2 row goes to a free slot and every O1 row reads the O2 rows it needs (Callanderine-LTM verification, section Assertions).
    * - DR-2
      - high
      - At 13 lanes a pixel takes three cycles, which misses the throughput and latency goals and the static schedule.
