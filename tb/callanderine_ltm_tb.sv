@@ -578,7 +578,7 @@ module callanderine_ltm_tb;
     if (got !== want) begin
       if (wanted_frame >= 0)
         fail($sformatf("output at edge %0d, frame %0d pixel (%0d,%0d): want data %03h user %b last %b, got valid %b data %04h user %b last %b",
-                       t, wanted_frame, x, y, want[16:5], want[1], want[0], got[18], got[17:2], got[1], got[0]));
+                       t, wanted_frame, x, y, want[13:2], want[1], want[0], got[18], got[17:2], got[1], got[0]));
       else
         fail($sformatf("output at edge %0d: want no pixel, got valid %b data %04h user %b last %b", t, got[18], got[17:2], got[1], got[0]));
     end else if (wanted_frame >= 0) begin
