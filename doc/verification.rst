@@ -193,8 +193,8 @@ Assertions
 The RTL carries immediate assertions that only the simulators run. Each one
 sits in a clocked block of its module and reports with ``$error``, which fails
 the run. Synthesis passes over them and over the registers that only they
-read. ``make synth`` on the RTL that added the O2 ring check and the reset
-flags wrote a netlist with the same sha256 as the one before it
+read. ``make synth`` on the RTL of commit fed561c, which added the O2 ring
+check and the reset flags, wrote a netlist with the same sha256 as the one before it
 (``d152b4a94a72b435fece60459caeb79081c00c694679093175c8658b02c4eb67``).
 
 .. list-table::
@@ -251,8 +251,7 @@ of 0, so a random start state is never judged. Because only assertions read
 the flag, synthesis drops it. The synthesis log notes the start value once
 for each of the ten flags.
 
-The figures below are from runs on the RTL that added the O2 ring check, on
-top of commit c9c1716. The bench was run from the simulator's random
+The figures below are from runs on the RTL of commit fed561c. The bench was run from the simulator's random
 two-state start of ``callanderine_ltm``, in which every register and memory
 of the design is drawn from a seed and the bench starts as usual.
 
