@@ -107,6 +107,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 
 # Layout stages
 -include flow/layout.mk
+-include flow/handoff.mk
 -include scripts/picture.mk
 
 # Project checks

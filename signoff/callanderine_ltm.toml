@@ -116,3 +116,18 @@ names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tda
   "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
   "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "input TDATA bits 15:12 are ignored; AXI4-Lite address bits 1:0 are ignored; no register holds write data bits 15:12 or 31:24, so their data and strobe bits 3:2 are unused"
+
+# Released views
+# make handoff writes each of them into build/handoff, and make release-views
+# copies them here.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/*.sdc"

@@ -1,0 +1,124 @@
+# Flat timing of the hand-off set
+
+set set_dir $::env(HANDOFF_DIR)
+set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
+set facts $::env(CHECK_FACTS)
+set top callanderine_ltm
+set suffix [string toupper $corner]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set seq_dir $::env(CHECK_SEQ_DIR)
+
+# Read the kit's libraries of the corner
+# Their output pins carry timing groups that the timer ignores (STA-1212).
+# The sequential libraries come from copies whose clock gate arcs carry no when
+# condition, so that a gate held open by scan_en still passes the clock.
+suppress_msg 1212
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+}
+foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Read the set's netlist, constraints and parasitics
+# The parasitics come after the constraints, because a load set later is not
+# seen by nets that were already reduced.
+read_verilog $set_dir/$top.v
+link_design $top
+read_sdc $set_dir/${top}_$mode.sdc
+read_spef $set_dir/$top.spef
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Stop on a loaded net that the parasitics miss
+# Unused outputs of adders and SRAMs drive nets with no load and no wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  error "cannot read the parasitic annotation report"
+}
+set loaded 0
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "cannot find the unannotated driver $name"
+  }
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    incr loaded
+    puts "handoff flat $mode $corner: $name drives a loaded net without parasitics"
+  }
+}
+if {$loaded > 0} {
+  error "$loaded loaded nets have no parasitics in $set_dir/$top.spef"
+}
+puts "handoff flat $mode $corner: $unannotated drivers without parasitics, none of them loaded"
+
+set out [open $facts w]
+proc fact {args} {
+  puts $::out [join $args \t]
+}
+fact corner $corner
+fact mode $mode
+
+# Give the worst slack of a side with the clock that captures it
+proc worst {side} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "no $side path to time"
+  }
+  set end [lindex $ends 0]
+  set clock [$end target_clk]
+  return [list [sta::time_sta_ui [$end slack]] [get_name $clock] [sta::time_sta_ui [$clock period]]]
+}
+
+# Worst setup and hold of the mode
+foreach {side check} {max setup min hold} {
+  lassign [worst $side] slack clock period
+  puts [format "handoff flat %s %s: worst %s %.2f ps, captured by %s (period %.0f ps)" \
+    $mode $corner $check $slack $clock $period]
+  fact worst $check [format %.3f $slack] $clock [format %.3f $period]
+}
+
+# Port paths of the four interfaces
+if {$mode eq "func"} {
+  source scripts/handoff_ports.tcl
+  record_port_slacks "handoff flat $mode $corner"
+}
+
+# Clock arrivals at each reference pin, early and late
+set sdc [open $set_dir/${top}_$mode.sdc r]
+set references [dict create]
+foreach line [split [read $sdc] \n] {
+  if {[regexp {\-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $sdc
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    sta::redirect_string_begin
+    report_arrival -digits 4 [get_pins $pin]
+    set text [sta::redirect_string_end]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rise arrival of $clock at $pin"
+    }
+    puts [format "handoff flat %s %s: %s reaches %s at %.2f ps early, %.2f ps late" $mode $corner $clock $pin $early $late]
+    fact reference $clock $pin $early $late
+  }
+}
+fact end
+close $out
