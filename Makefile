@@ -143,13 +143,20 @@ early: $(EARLY_INPUT)
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The whole run builds the layout to GDS, then runs the sign-off and the
+# The whole run builds the layout to GDS and the hand-off set, whose views
+# the sign-off holds to the committed ones, then runs the sign-off and the
 # project's own checks, and fails if any of them fails.
-signoff: $(FINAL_GDS)
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory window-wires || status=1; \
-	exit $$status
+SIGNOFF_STEPS := checks window-wires tall-frames handoff-check timing-excerpt
+
+signoff: $(FINAL_GDS) handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) || failed=" sign-off"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off and every project check passed"
 
 # Continuous integration
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks

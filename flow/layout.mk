@@ -58,8 +58,11 @@ $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb $(FUNC_SDC) flow/place.tcl
   flow/pin_regions.tcl $(LAYOUT_COMMON)
 	$(call layout_stage,place)
 
-$(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
-$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb
+# The stage scripts write these beside their database. The empty recipes make
+# make read their dates again after the stage, so that the GDS and the checks
+# behind them are redone.
+$(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb ;
+$(PLACED_DEF) $(PLACED_NETLIST): $(LAYOUT_DIR)/5_place.odb ;
 
 # Clock tree and later stages
 # These read both corners, so they share the corner list and the reports.
@@ -84,7 +87,7 @@ final: $(LAYOUT_DIR)/8_final.odb
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb $(FUNC_SDC) flow/final.tcl $(LAYOUT_LATE)
 	$(call layout_stage,final)
 
-$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/8_final.odb
+$(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/8_final.odb ;
 
 # GDS
 # KLayout streams the DEF with the platform's layer map and merges the cell
