@@ -381,6 +381,16 @@ die     183.384 x 229.230       core plus 1.08 um and 1.35 um a side
 A later RTL change needs a reason from a report, a review or a failing test,
 named in its commit.
 
+Changes after release
+---------------------
+
+Once a release is made, its RTL and scripts stay as they are, so that make
+rebuilds the released database from them. A later change is made as an ECO: a
+script that edits the released database, with any RTL or test change kept as a
+patch under ``eco/`` that make applies to a copy of the sources. Each ECO has a
+sign-off configuration of its own with the same limits, a ``[frozen]`` table
+that names what the ECO must leave unchanged, and targets of its own.
+
 Implementation limits
 ---------------------
 
