@@ -60,12 +60,12 @@ First review
      - medium
      - Skew between clk and axil_clk at the pins eats the hold slack of the crossings.
      - A 25 ps allowance is added to the uncertainty between the clocks in both directions, and the clocks are declared related.
-     - Timing and crossings checks of the whole sign-off run (not yet run).
+     - Timing and crossings checks of the whole sign-off run of release 1.0 on commit 98d5c35 (run record: Release 1.0), both passed. The worst register paths between the clocks, with the allowance in the uncertainty: setup +284.6 ps (``axil_clk`` to ``clk``) and +566.2 ps (``clk`` to ``axil_clk``) at SS, hold +17.0 ps (``axil_clk`` to ``clk``) and +35.9 ps (``clk`` to ``axil_clk``) at FF.
    * - DR-9
      - low
      - The macros' 50 ps hold time misses at FF on every macro input.
      - Hold buffers on every macro input are budgeted in the 14 um channels.
-     - Hold slack at FF in the whole sign-off run (not yet run).
+     - Hold at FF in the whole sign-off run of release 1.0 on commit 98d5c35 (run record: Release 1.0): every one of the 644 macro data, address and enable inputs is met, the worst by +14.4 ps (``u_lvl_b`` write data).
    * - DR-10
      - low
      - The west macro block is 89 um wide, not 76.

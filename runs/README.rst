@@ -13,6 +13,8 @@ record                                   stage reached       WNS      TNS      h
 ``power_grid_density.rst``               global placement    -20.2    -31.3    \-     1 track      \-   53.9% of a 40,468 um2 core
 ``synthesis_margin_and_broadcast.rst``   global placement    -11.4    -11.4    \-     \-           \-   6,002.0 um2 cells, 39,732 cells
 ``first_full_pass.rst``                  whole sign-off      +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
+``tall_frames.rst``                      RTL simulation      \-       \-       \-     \-           \-   \-
+``release_1_0.rst``                      release             +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The WNS of synthesis is its own estimate of the layout. Hold is not timed
