@@ -25,6 +25,9 @@ long_simulate = $(call check_simulate,$(1)) --threads 3 --build-threads 3
 # Place and route
 ROUTER = laypnr -no_init -no_splash -exit
 
+# Settings of the router's timer for the timing views, sourced before extraction
+TIMING_VIEW_HOOK := tools/timing_view.tcl
+
 # Equivalence
 # The checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. Where the reference
