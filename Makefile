@@ -146,7 +146,7 @@ signoff-ci:
 # The whole run builds the layout to GDS and the hand-off set, whose views
 # the sign-off holds to the committed ones, then runs the sign-off and the
 # project's own checks, and fails if any of them fails.
-SIGNOFF_STEPS := checks window-wires tall-frames handoff-check timing-excerpt
+SIGNOFF_STEPS := checks window-wires tall-frames handoff-check timing-excerpt spef-compare
 
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \

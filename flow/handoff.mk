@@ -76,9 +76,9 @@ $(HANDOFF_VIEW_SDC): $(FUNC_SDC)
 HANDOFF_WORK_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/lib/$(TOP)_$(corner).lib)
 .SECONDARY: $(HANDOFF_WORK_LIBS)
 
-$(HANDOFF_WORK)/lib/$(TOP)_%.lib: $(HANDOFF_VIEW_SDC) $(HANDOFF_SESSION_INPUTS) flow/view_timing.tcl
+$(HANDOFF_WORK)/lib/$(TOP)_%.lib: $(HANDOFF_VIEW_SDC) $(HANDOFF_SESSION_INPUTS) flow/view_timing.tcl $(TIMING_VIEW_HOOK)
 	@mkdir -p $(@D)
-	env $(HANDOFF_ENV) VIEWS_DIR=$(@D) VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_CORNER=$* \
+	env $(HANDOFF_ENV) VIEWS_DIR=$(@D) VIEW_SDC=$(HANDOFF_VIEW_SDC) VIEW_CORNER=$* VIEW_HOOK=$(TIMING_VIEW_HOOK) \
 	  $(ROUTER) flow/view_timing.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_$*.log
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib/$(TOP)_%.lib scripts/handoff_stamp.py
@@ -103,19 +103,25 @@ release-views: $(HANDOFF_DIR)/MANIFEST.txt
 	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
 
 # Checks of the set
-# Flat timing of the set reproduces the sign-off's slack, and the block's
-# timing model reproduces the flat timing of its ports.
+# Flat timing of the set reproduces the sign-off's slack at SS and FF, and
+# each corner's model reproduces the flat timing of every budgeted port in both
+# modes. The sign-off does not time TT, so flat timing there serves only as the
+# TT model's reference.
 SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 HANDOFF_SIGNOFF_TOLERANCE_PCT := 2
 HANDOFF_MODEL_TOLERANCE_PS := 5
-HANDOFF_CHECK_CORNERS := ss ff
+HANDOFF_SIGNOFF_CORNERS := ss ff
+HANDOFF_REFERENCE_CORNERS := tt
+HANDOFF_CHECK_GROUPS := pixel_in pixel_out axil_in axil_out reset_in scan_in scan_out
 HANDOFF_CHECK_SEQ := $(HANDOFF_CHECK_DIR)/lib
-HANDOFF_CHECK_ENV := HANDOFF_DIR=$(HANDOFF_DIR) CHECK_SEQ_DIR=$(HANDOFF_CHECK_SEQ) FLOW_HOME=$(FLOW_HOME)
-HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(mode)_$(corner).tsv))
-HANDOFF_MODEL := $(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/model_$(corner).tsv)
+HANDOFF_CHECK_ENV := HANDOFF_DIR=$(HANDOFF_DIR) CHECK_SEQ_DIR=$(HANDOFF_CHECK_SEQ) FLOW_HOME=$(FLOW_HOME) \
+  CHECK_GROUPS="$(HANDOFF_CHECK_GROUPS)"
+handoff_cases = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(2),$(HANDOFF_CHECK_DIR)/$(1)_$(mode)_$(corner).tsv))
+HANDOFF_FLAT := $(call handoff_cases,flat,$(HANDOFF_SIGNOFF_CORNERS))
+HANDOFF_FLAT_REFERENCE := $(call handoff_cases,flat,$(HANDOFF_REFERENCE_CORNERS))
+HANDOFF_MODEL := $(call handoff_cases,model,$(HANDOFF_CORNERS))
 HANDOFF_SEQ_LIBS := $(foreach vt,LVT RVT SLVT,\
-  $(foreach corner,SS FF,$(HANDOFF_CHECK_SEQ)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+  $(foreach corner,SS TT FF,$(HANDOFF_CHECK_SEQ)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 HANDOFF_BAD_DIR := $(HANDOFF_CHECK_DIR)/bad
 
 # Clock gate arcs without their when condition
@@ -131,8 +137,10 @@ $(HANDOFF_CHECK_SEQ)/%.lib: $(LIB_DIR)/%.lib
 
 HANDOFF_STA := $(STA) -no_init -no_splash -threads 1 -exit
 
+HANDOFF_CHECK_SCRIPTS := scripts/handoff_libraries.tcl scripts/handoff_ports.tcl
+
 $(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_SEQ_LIBS) scripts/handoff_flat.tcl \
-  scripts/handoff_ports.tcl
+  $(HANDOFF_CHECK_SCRIPTS)
 	@mkdir -p $(@D)
 	mode_corner=$*; env $(HANDOFF_CHECK_ENV) CHECK_MODE=$${mode_corner%_*} CHECK_CORNER=$${mode_corner#*_} \
 	  CHECK_FACTS=$@.part $(HANDOFF_STA) scripts/handoff_flat.tcl > $(@:.tsv=.log) 2>&1 \
@@ -144,9 +152,10 @@ $(HANDOFF_CHECK_DIR)/wrapper.v: $(HANDOFF_DIR)/MANIFEST.txt scripts/handoff_wrap
 	@mkdir -p $(@D)
 	python3 scripts/handoff_wrapper.py --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --output $@
 
-$(HANDOFF_CHECK_DIR)/model_%.tsv: $(HANDOFF_CHECK_DIR)/flat_func_%.tsv $(HANDOFF_CHECK_DIR)/wrapper.v \
-  scripts/handoff_model.tcl scripts/handoff_ports.tcl
-	env $(HANDOFF_CHECK_ENV) CHECK_CORNER=$* CHECK_FACTS=$@.part CHECK_FLAT_FACTS=$< CHECK_WORK=$(@D) \
+$(HANDOFF_CHECK_DIR)/model_%.tsv: $(HANDOFF_CHECK_DIR)/flat_%.tsv $(HANDOFF_CHECK_DIR)/wrapper.v \
+  scripts/handoff_model.tcl $(HANDOFF_CHECK_SCRIPTS)
+	mode_corner=$*; env $(HANDOFF_CHECK_ENV) CHECK_MODE=$${mode_corner%_*} CHECK_CORNER=$${mode_corner#*_} \
+	  CHECK_FACTS=$@.part CHECK_FLAT_FACTS=$< CHECK_WORK=$(@D) \
 	  CHECK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_STA) scripts/handoff_model.tcl > $(@:.tsv=.log) 2>&1 \
 	  || { tail -n 5 $(@:.tsv=.log); exit 1; }
 	@grep '^handoff model' $(@:.tsv=.log)
@@ -157,13 +166,18 @@ HANDOFF_COMPARE := python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT
 
 # Bad inputs
 # One copy of the set has a pixel input budget raised by 200 ps, and the flat
-# check must fail on it. One copy of the slow model has the arcs of
-# m_axis_tdata[5] scaled by 1.2, and the model check must name that port.
+# check must fail on it. Copies of the models have the tables of one pin scaled
+# by 1.2, and the model check must name that pin. Each case is
+# mode:corner:group:check:port.
 HANDOFF_BAD_SDC := $(HANDOFF_BAD_DIR)/sdc
-HANDOFF_BAD_LIB := $(HANDOFF_BAD_DIR)/lib
+HANDOFF_BAD_MODEL_CASES := func:ss:pixel_out:setup:m_axis_tdata[5] shift:tt:scan_in:setup:scan_in[3] \
+  func:ff:reset_in:setup:rst_n
+bad_field = $(word $(2),$(subst :, ,$(1)))
+HANDOFF_BAD_MODELS := $(foreach case,$(HANDOFF_BAD_MODEL_CASES),\
+  $(HANDOFF_BAD_DIR)/model_$(call bad_field,$(case),1)_$(call bad_field,$(case),2).tsv)
 
 $(HANDOFF_BAD_DIR)/flat_func_ss.tsv: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_SEQ_LIBS) scripts/handoff_flat.tcl \
-  scripts/handoff_ports.tcl scripts/handoff_bad_inputs.py
+  $(HANDOFF_CHECK_SCRIPTS) scripts/handoff_bad_inputs.py
 	python3 scripts/handoff_bad_inputs.py sdc --set $(HANDOFF_DIR) --top $(TOP) --port s_axis_tvalid --add 200 \
 	  --output $(HANDOFF_BAD_SDC)
 	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_BAD_SDC) CHECK_MODE=func CHECK_CORNER=ss CHECK_FACTS=$@.part \
@@ -171,28 +185,66 @@ $(HANDOFF_BAD_DIR)/flat_func_ss.tsv: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_SEQ_L
 	  || { tail -n 5 $(@:.tsv=.log); exit 1; }
 	@mv $@.part $@
 
-$(HANDOFF_BAD_DIR)/model_ss.tsv: $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv $(HANDOFF_CHECK_DIR)/wrapper.v \
-  scripts/handoff_model.tcl scripts/handoff_ports.tcl scripts/handoff_bad_inputs.py
-	python3 scripts/handoff_bad_inputs.py liberty --set $(HANDOFF_DIR) --top $(TOP) --corner ss \
-	  --port 'm_axis_tdata[5]' --scale 1.2 --output $(HANDOFF_BAD_LIB)
-	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$(HANDOFF_BAD_LIB) CHECK_CORNER=ss CHECK_FACTS=$@.part \
-	  CHECK_FLAT_FACTS=$< CHECK_WORK=$(HANDOFF_BAD_LIB) CHECK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v \
-	  $(HANDOFF_STA) scripts/handoff_model.tcl > $(@:.tsv=.log) 2>&1 \
-	  || { tail -n 5 $(@:.tsv=.log); exit 1; }
-	@mv $@.part $@
+# Time a model copy with one pin scaled, and expect the comparison to name it
+define handoff_bad_model_rule
+$(HANDOFF_BAD_DIR)/model_$(call bad_field,$(1),1)_$(call bad_field,$(1),2).tsv: \
+  $(HANDOFF_CHECK_DIR)/flat_$(call bad_field,$(1),1)_$(call bad_field,$(1),2).tsv $(HANDOFF_CHECK_DIR)/wrapper.v \
+  scripts/handoff_model.tcl $(HANDOFF_CHECK_SCRIPTS) scripts/handoff_bad_inputs.py scripts/handoff_compare.py
+	python3 scripts/handoff_bad_inputs.py liberty --set $(HANDOFF_DIR) --top $(TOP) --corner $(call bad_field,$(1),2) \
+	  --port '$(call bad_field,$(1),5)' --scale 1.2 --output $$(@:.tsv=)
+	env $(HANDOFF_CHECK_ENV) HANDOFF_DIR=$$(@:.tsv=) CHECK_MODE=$(call bad_field,$(1),1) \
+	  CHECK_CORNER=$(call bad_field,$(1),2) CHECK_FACTS=$$@.part CHECK_FLAT_FACTS=$$< CHECK_WORK=$$(@:.tsv=) \
+	  CHECK_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_STA) scripts/handoff_model.tcl > $$(@:.tsv=.log) 2>&1 \
+	  || { tail -n 5 $$(@:.tsv=.log); exit 1; }
+	@echo "handoff check: bad $(call bad_field,$(1),1) $(call bad_field,$(1),2) model, tables of $(call bad_field,$(1),5) scaled by 1.2"
+	@if $(HANDOFF_COMPARE) --flat-reference $$< --model $$@.part > $$(@:.tsv=.cmp) 2>&1; then \
+	  cat $$(@:.tsv=.cmp); echo "handoff check: FAIL the scaled tables passed"; exit 1; \
+	fi
+	@grep -F 'FAIL model $(subst :, ,$(1))' $$(@:.tsv=.cmp)
+	@mv $$@.part $$@
+endef
+$(foreach case,$(HANDOFF_BAD_MODEL_CASES),$(eval $(call handoff_bad_model_rule,$(case))))
 
-handoff-check: $(SIGNOFF_REPORT) $(HANDOFF_FLAT) $(HANDOFF_MODEL) $(HANDOFF_BAD_DIR)/flat_func_ss.tsv \
-  $(HANDOFF_BAD_DIR)/model_ss.tsv scripts/handoff_compare.py
+# Time the cases four at a time, each timer session on one thread
+HANDOFF_CHECK_JOBS := 4
+
+.PHONY: handoff-check-inputs
+handoff-check-inputs: $(SIGNOFF_REPORT) $(HANDOFF_FLAT) $(HANDOFF_FLAT_REFERENCE) $(HANDOFF_MODEL) \
+  $(HANDOFF_BAD_DIR)/flat_func_ss.tsv $(HANDOFF_BAD_MODELS) scripts/handoff_compare.py
+
+handoff-check:
+	@$(MAKE) --no-print-directory -j$(HANDOFF_CHECK_JOBS) handoff-check-inputs
 	@echo "handoff check: bad constraints, s_axis_tvalid budget raised by 200 ps"
 	@if $(HANDOFF_COMPARE) --flat $(HANDOFF_BAD_DIR)/flat_func_ss.tsv > $(HANDOFF_BAD_DIR)/sdc.log 2>&1; then \
 	  cat $(HANDOFF_BAD_DIR)/sdc.log; echo "handoff check: FAIL the raised budget passed"; exit 1; \
 	fi
 	@grep 'FAIL setup func ss' $(HANDOFF_BAD_DIR)/sdc.log
-	@echo "handoff check: bad model, arcs of m_axis_tdata[5] scaled by 1.2"
-	@if $(HANDOFF_COMPARE) --flat $(HANDOFF_CHECK_DIR)/flat_func_ss.tsv --model $(HANDOFF_BAD_DIR)/model_ss.tsv \
-	  > $(HANDOFF_BAD_DIR)/model.log 2>&1; then \
-	  cat $(HANDOFF_BAD_DIR)/model.log; echo "handoff check: FAIL the scaled arcs passed"; exit 1; \
-	fi
-	@grep -F 'FAIL model ss pixel_out setup m_axis_tdata[5]' $(HANDOFF_BAD_DIR)/model.log
+	@echo "handoff check: bad models, $(words $(HANDOFF_BAD_MODELS)) copies each named by the comparison"
 	@echo "handoff check: the set"
-	$(HANDOFF_COMPARE) --flat $(HANDOFF_FLAT) --model $(HANDOFF_MODEL)
+	$(HANDOFF_COMPARE) --flat $(HANDOFF_FLAT) --flat-reference $(HANDOFF_FLAT_REFERENCE) --model $(HANDOFF_MODEL)
+
+# Extractions of the set and of the sign-off
+# The worst slow-corner path of the set's own extraction is timed again through
+# the same pins with the sign-off's, and the two are compared net by net.
+SPEF_COMPARE_DIR := $(HANDOFF_CHECK_DIR)/spef
+SIGNOFF_SPEF := $(dir $(SIGNOFF_REPORT))parasitics/SS.spef
+SPEF_COMPARE_ENV := HANDOFF_DIR=$(HANDOFF_DIR) CHECK_SEQ_DIR=$(HANDOFF_CHECK_SEQ) FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=ss
+
+.PHONY: spef-compare
+
+$(SPEF_COMPARE_DIR)/set.tsv: $(HANDOFF_DIR)/MANIFEST.txt $(HANDOFF_SEQ_LIBS) scripts/spef_compare.tcl \
+  scripts/handoff_libraries.tcl
+	@mkdir -p $(@D)
+	env $(SPEF_COMPARE_ENV) COMPARE_SPEF=$(HANDOFF_DIR)/$(TOP).spef COMPARE_FACTS=$@.part \
+	  $(HANDOFF_STA) scripts/spef_compare.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); exit 1; }
+	@mv $@.part $@
+
+$(SPEF_COMPARE_DIR)/signoff.tsv: $(SPEF_COMPARE_DIR)/set.tsv $(SIGNOFF_SPEF) scripts/spef_compare.py
+	python3 scripts/spef_compare.py pins --path $< --output $(@D)/pins.txt
+	env $(SPEF_COMPARE_ENV) COMPARE_SPEF=$(SIGNOFF_SPEF) COMPARE_PINS=$(@D)/pins.txt COMPARE_FACTS=$@.part \
+	  $(HANDOFF_STA) scripts/spef_compare.tcl > $(@:.tsv=.log) 2>&1 || { tail -n 5 $(@:.tsv=.log); exit 1; }
+	@mv $@.part $@
+
+spef-compare: $(SPEF_COMPARE_DIR)/signoff.tsv
+	python3 scripts/spef_compare.py compare --first $(SPEF_COMPARE_DIR)/set.tsv --first-spef $(HANDOFF_DIR)/$(TOP).spef \
+	  --first-label set --second $< --second-spef $(SIGNOFF_SPEF) --second-label sign-off | tee $(SPEF_COMPARE_DIR)/compare.txt

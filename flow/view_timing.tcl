@@ -8,6 +8,9 @@ read_constraints $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set corner $::env(VIEW_CORNER)
 
+# Apply the timer settings of the views
+source $::env(VIEW_HOOK)
+
 # Extract and write the model
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 puts [format "view %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner [worst_slack -max] [worst_slack -min]]

@@ -35,7 +35,7 @@ def bad_sdc(args):
     print(f"handoff bad inputs: {args.port} -max budget {changed[0][0]} -> {changed[0][1]:.4f} in {args.output}/{name}")
 
 
-# Scale the delay tables of one output pin
+# Scale the delay and check tables of one pin
 def bad_liberty(args):
     name = f"{args.top}_{args.corner}.lib"
     text = open(os.path.join(args.set, name)).read()
@@ -62,13 +62,15 @@ def bad_liberty(args):
                         lambda number: f"{float(number.group(0)) * args.scale:.2f}", match.group(2))
         return match.group(1) + values
 
-    block = re.sub(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*values\()([^;]*)', scale_table, block)
+    block = re.sub(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{\s*values\()([^;]*)',
+                   scale_table, block)
     if tables == 0:
-        sys.exit(f"handoff bad inputs: pin {args.port} in {name} has no delay table")
+        sys.exit(f"handoff bad inputs: pin {args.port} in {name} has no delay or check table")
     with open(os.path.join(args.output, name), "w") as out:
         out.write(text[:start] + block + text[end:])
-    link(args.set, f"{args.top}_func.sdc", args.output)
-    print(f"handoff bad inputs: {tables} delay tables of {args.port} scaled by {args.scale} in {args.output}/{name}")
+    for mode in ("func", "shift"):
+        link(args.set, f"{args.top}_{mode}.sdc", args.output)
+    print(f"handoff bad inputs: {tables} tables of {args.port} scaled by {args.scale} in {args.output}/{name}")
 
 
 def main():
@@ -79,7 +81,7 @@ def main():
     parser.add_argument("--port", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--add", type=float, default=200.0, help="ps added to the budget")
-    parser.add_argument("--scale", type=float, default=1.2, help="factor on the delay tables")
+    parser.add_argument("--scale", type=float, default=1.2, help="factor on the delay and check tables")
     parser.add_argument("--corner", default="ss")
     args = parser.parse_args()
 

@@ -5,7 +5,6 @@ import argparse
 import json
 import sys
 
-GROUPS = ["pixel_in", "pixel_out", "axil_in", "axil_out"]
 CHECKS = ["setup", "hold"]
 
 
@@ -41,9 +40,13 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off's report.json")
     parser.add_argument("--signoff-tolerance-pct", type=float, required=True)
     parser.add_argument("--model-tolerance-ps", type=float, required=True)
-    parser.add_argument("--flat", nargs="+", required=True)
+    parser.add_argument("--flat", nargs="*", default=[])
+    parser.add_argument("--flat-reference", nargs="*", default=[],
+                        help="flat timing at a corner that the sign-off does not time, read only for the models")
     parser.add_argument("--model", nargs="*", default=[])
     args = parser.parse_args()
+    if not args.flat and not args.flat_reference:
+        sys.exit("handoff check: no flat timing given")
 
     with open(args.signoff) as source:
         figures = json.load(source).get("figures", {})
@@ -78,18 +81,38 @@ def main():
             else:
                 failed += 1
 
+    # Flat timing at corners without a sign-off figure
+    for path in args.flat_reference:
+        facts = read_facts(path)
+        mode = facts.get("mode")
+        corner = facts["corner"]
+        flats[(mode, corner)] = facts
+        for check in CHECKS:
+            if check not in facts["worst"]:
+                sys.exit(f"handoff check: no worst {check} in {path}")
+            slack = facts["worst"][check][0]
+            print(f"handoff check: flat {check} {mode} {corner}: {slack:.2f} ps, not compared, "
+                  f"the sign-off does not time {corner}")
+
     # Block model against the flat timing of the same ports
     for path in args.model:
         model = read_facts(path)
         corner = model["corner"]
-        flat = flats.get(("func", corner))
+        mode = model.get("mode")
+        flat = flats.get((mode, corner))
         if flat is None:
-            sys.exit(f"handoff check: no flat functional timing at {corner} to compare {path} with")
-        for group in GROUPS:
+            sys.exit(f"handoff check: no flat {mode} timing at {corner} to compare {path} with")
+        groups = list(dict.fromkeys(key[0] for key in flat["ports"]))
+        if not groups:
+            sys.exit(f"handoff check: the flat {mode} timing at {corner} has no port")
+        missing = sorted(set(key[0] for key in model["ports"]) - set(groups))
+        if missing:
+            sys.exit(f"handoff check: {path} has port groups that the flat timing lacks: {', '.join(missing)}")
+        for group in groups:
             for check in CHECKS:
                 keys = sorted(key for key in flat["ports"] if key[:2] == (group, check))
                 if not keys:
-                    sys.exit(f"handoff check: no {group} {check} port in the flat timing at {corner}")
+                    sys.exit(f"handoff check: no {group} {check} port in the flat {mode} timing at {corner}")
                 bad = []
                 largest = None
                 for key in keys:
@@ -121,10 +144,10 @@ def main():
                 if largest:
                     summary += f", largest port difference {largest[1]:+.2f} ps at {largest[0]}"
                 verdict = "FAIL" if bad else "pass"
-                print(f"handoff check: {verdict} model {corner} {group} {check}: {summary}, "
+                print(f"handoff check: {verdict} model {mode} {corner} {group} {check}: {summary}, "
                       f"{len(keys)} ports, tolerance {args.model_tolerance_ps:g} ps")
                 for port, text in bad:
-                    print(f"handoff check: FAIL model {corner} {group} {check} {port}: {text}")
+                    print(f"handoff check: FAIL model {mode} {corner} {group} {check} {port}: {text}")
                 if bad:
                     failed += 1
                 else:

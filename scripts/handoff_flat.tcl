@@ -5,21 +5,13 @@ set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
 set facts $::env(CHECK_FACTS)
 set top callanderine_ltm
-set suffix [string toupper $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set seq_dir $::env(CHECK_SEQ_DIR)
 
 # Read the kit's libraries of the corner
-# Their output pins carry timing groups that the timer ignores (STA-1212).
-# The sequential libraries come from copies whose clock gate arcs carry no when
-# condition, so that a gate held open by scan_en still passes the clock.
-suppress_msg 1212
+source scripts/handoff_libraries.tcl
 foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
-  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  foreach family {AO INVBUF OA SIMPLE SEQ} {
+    read_kit_library $family $vt $corner
+  }
 }
 foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
@@ -67,12 +59,8 @@ if {$loaded > 0} {
 }
 puts "handoff flat $mode $corner: $unannotated drivers without parasitics, none of them loaded"
 
-set out [open $facts w]
-proc fact {args} {
-  puts $::out [join $args \t]
-}
-fact corner $corner
-fact mode $mode
+source scripts/handoff_ports.tcl
+open_facts $facts corner $corner mode $mode
 
 # Give the worst slack of a side with the clock that captures it
 proc worst {side} {
@@ -93,11 +81,8 @@ foreach {side check} {max setup min hold} {
   fact worst $check [format %.3f $slack] $clock [format %.3f $period]
 }
 
-# Port paths of the four interfaces
-if {$mode eq "func"} {
-  source scripts/handoff_ports.tcl
-  record_port_slacks "handoff flat $mode $corner"
-}
+# Port paths of the groups that the mode budgets
+record_port_slacks "handoff flat $mode $corner" $::env(CHECK_GROUPS)
 
 # Clock arrivals at each reference pin, early and late
 set sdc [open $set_dir/${top}_$mode.sdc r]

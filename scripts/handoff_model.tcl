@@ -2,16 +2,15 @@
 
 set set_dir $::env(HANDOFF_DIR)
 set corner $::env(CHECK_CORNER)
+set mode $::env(CHECK_MODE)
 set facts $::env(CHECK_FACTS)
 set flat_facts $::env(CHECK_FLAT_FACTS)
 set work $::env(CHECK_WORK)
 set top callanderine_ltm
-set suffix [string toupper $corner]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Read the port driver's library and the block's model
-suppress_msg 1212
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_${suffix}_nldm_220122.lib.gz
+source scripts/handoff_libraries.tcl
+read_kit_library INVBUF LVT $corner
 read_liberty $set_dir/${top}_$corner.lib
 read_verilog $::env(CHECK_WRAPPER)
 link_design ${top}_wrapper
@@ -38,7 +37,7 @@ if {[dict size $arrivals] == 0} {
 # input budget grows by that arrival and each output budget shrinks by it.
 # The lines that name the block's inner cells are left out. The global derates
 # stay, because the model's clock-to-output arcs are written without them.
-set sdc [open $set_dir/${top}_func.sdc r]
+set sdc [open $set_dir/${top}_$mode.sdc r]
 set lines {}
 set folded 0
 foreach line [split [read $sdc] \n] {
@@ -59,23 +58,19 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 if {$folded == 0} {
-  error "no port budget with a reference pin in $set_dir/${top}_func.sdc"
+  error "no port budget with a reference pin in $set_dir/${top}_$mode.sdc"
 }
-set wrapper_sdc $work/wrapper_$corner.sdc
-set out [open $wrapper_sdc w]
-puts $out [join $lines \n]
-close $out
+set wrapper_sdc $work/wrapper_${mode}_$corner.sdc
+set file [open $wrapper_sdc w]
+puts $file [join $lines \n]
+close $file
 read_sdc $wrapper_sdc
-puts "handoff model $corner: $folded port budgets folded into $wrapper_sdc"
+puts "handoff model $mode $corner: $folded port budgets folded into $wrapper_sdc"
 
-set out [open $facts w]
-proc fact {args} {
-  puts $::out [join $args \t]
-}
-fact corner $corner
-
-# Port paths of the four interfaces
 source scripts/handoff_ports.tcl
-record_port_slacks "handoff model $corner"
+open_facts $facts corner $corner mode $mode
+
+# Port paths of the groups that the mode budgets
+record_port_slacks "handoff model $mode $corner" $::env(CHECK_GROUPS)
 fact end
 close $out
