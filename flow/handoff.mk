@@ -55,7 +55,21 @@ $(HANDOFF_WORK)/block/$(TOP).lef: $(HANDOFF_SESSION_INPUTS) flow/view_block.tcl
 	env $(HANDOFF_ENV) VIEWS_DIR=$(@D) $(ROUTER) flow/view_block.tcl 2>&1 | tee $(HANDOFF_WORK)/block.log
 $(HANDOFF_WORK)/block/$(TOP).v $(HANDOFF_WORK)/block/$(TOP).spef: $(HANDOFF_WORK)/block/$(TOP).lef
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/block/$(TOP).lef scripts/handoff_stamp.py
+# Cover the signal layers of the abstract
+# The router writes each layer's own shapes as obstructions. A top router
+# must keep off the block's signal routing, so M1 to M7 get one obstruction
+# over the whole block. M8 and M9 keep the router's own obstructions, so the
+# top can route over the block away from the straps. The Vt implant layers are
+# dropped, because no router or placer reads them from an abstract and the GDS
+# carries the real shapes.
+HANDOFF_LEF_COVER_LAYERS := M1 M2 M3 M4 M5 M6 M7
+HANDOFF_LEF_DROP_LAYERS := LVTN LVTP RVTN RVTP SLVTN SLVTP
+
+$(HANDOFF_WORK)/block/$(TOP)_covered.lef: $(HANDOFF_WORK)/block/$(TOP).lef scripts/handoff_lef_cover.py
+	python3 scripts/handoff_lef_cover.py --lef $< --output $@ --layers $(HANDOFF_LEF_COVER_LAYERS) \
+	  --drop-layers $(HANDOFF_LEF_DROP_LAYERS)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/block/$(TOP)_covered.lef scripts/handoff_stamp.py
 	@mkdir -p $(@D)
 	python3 scripts/handoff_stamp.py --title "$(HANDOFF_TITLE)" --comment "#" $< $@
 
@@ -205,12 +219,51 @@ $(HANDOFF_BAD_DIR)/model_$(call bad_field,$(1),1)_$(call bad_field,$(1),2).tsv: 
 endef
 $(foreach case,$(HANDOFF_BAD_MODEL_CASES),$(eval $(call handoff_bad_model_rule,$(case))))
 
+# Abstract against the final layout
+# The abstract must equal the final DEF in size, origin and pins. Its
+# obstructions must cover the die on the cover layers, and on every other
+# routing layer that the layout uses they and the pins must hold every shape of
+# the layout. Each bad copy must fail with its own line.
+HANDOFF_LEF_CHECK := python3 scripts/handoff_lef_check.py --def $(FINAL_DEF) \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --cell-lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(patsubst %,$(PLATFORM_DIR)/lef/%.lef,$(MACROS)) --cover-layers $(HANDOFF_LEF_COVER_LAYERS)
+HANDOFF_LEF_BAD := $(HANDOFF_CHECK_DIR)/lef_bad
+HANDOFF_LEF_CASES := rect_unit rect_tenth renamed direction layer size obstruction strap cover
+HANDOFF_LEF_FAIL_rect_unit := FAIL pin m_axis_tdata[5] rectangle on M4 off by 1 database unit,
+HANDOFF_LEF_FAIL_rect_tenth := FAIL pin m_axis_tdata[5] rectangle on M4 off by 100 database units,
+HANDOFF_LEF_FAIL_renamed := FAIL pin m_axis_tdata[16] is in the abstract but not in the DEF
+HANDOFF_LEF_FAIL_direction := FAIL pin m_axis_tdata[5] direction INPUT in the abstract, OUTPUT in the DEF
+HANDOFF_LEF_FAIL_layer := FAIL pin m_axis_tdata[5] layer M6 in the abstract, M4 in the DEF
+HANDOFF_LEF_FAIL_size := FAIL size
+HANDOFF_LEF_FAIL_obstruction := FAIL obstruction on M5 missing
+HANDOFF_LEF_FAIL_strap := FAIL obstructions and pins on M8 leave 586.573 um2
+HANDOFF_LEF_FAIL_cover := FAIL obstruction on M6 covers 99.45% of the die
+HANDOFF_LEF_LOGS := $(foreach case,$(HANDOFF_LEF_CASES),$(HANDOFF_LEF_BAD)/$(case).log) $(HANDOFF_CHECK_DIR)/lef.log
+
+$(HANDOFF_LEF_BAD)/made: $(HANDOFF_DIR)/$(TOP).lef scripts/handoff_lef_bad.py
+	python3 scripts/handoff_lef_bad.py --lef $< --pin 'm_axis_tdata[5]' --rename-to 'm_axis_tdata[16]' \
+	  --layer-to M6 --obstruction-layer M5 --strap-layer M8 --shrink-layer M6 --output $(@D)
+	@touch $@
+
+$(HANDOFF_LEF_BAD)/%.log: $(HANDOFF_LEF_BAD)/made $(FINAL_DEF) scripts/handoff_lef_check.py
+	@echo "handoff lef check: bad copy $*"
+	@status=0; $(HANDOFF_LEF_CHECK) --lef $(@D)/$*.lef > $@.part 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $@.part; echo "handoff lef check: FAIL $* ended with $$status, not 1"; exit 1; fi
+	@grep -F '$(HANDOFF_LEF_FAIL_$*)' $@.part
+	@mv $@.part $@
+
+$(HANDOFF_CHECK_DIR)/lef.log: $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DEF) scripts/handoff_lef_check.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(HANDOFF_LEF_CHECK) --lef $< 2>&1 | tee $@.part
+	@mv $@.part $@
+
 # Time the cases four at a time, each timer session on one thread
 HANDOFF_CHECK_JOBS := 4
 
 .PHONY: handoff-check-inputs
 handoff-check-inputs: $(SIGNOFF_REPORT) $(HANDOFF_FLAT) $(HANDOFF_FLAT_REFERENCE) $(HANDOFF_MODEL) \
-  $(HANDOFF_BAD_DIR)/flat_func_ss.tsv $(HANDOFF_BAD_MODELS) scripts/handoff_compare.py
+  $(HANDOFF_BAD_DIR)/flat_func_ss.tsv $(HANDOFF_BAD_MODELS) scripts/handoff_compare.py $(HANDOFF_LEF_LOGS)
 
 handoff-check:
 	@$(MAKE) --no-print-directory -j$(HANDOFF_CHECK_JOBS) handoff-check-inputs
@@ -220,6 +273,8 @@ handoff-check:
 	fi
 	@grep 'FAIL setup func ss' $(HANDOFF_BAD_DIR)/sdc.log
 	@echo "handoff check: bad models, $(words $(HANDOFF_BAD_MODELS)) copies each named by the comparison"
+	@echo "handoff check: bad abstracts, $(words $(HANDOFF_LEF_CASES)) copies each named by the abstract check"
+	@tail -n 1 $(HANDOFF_CHECK_DIR)/lef.log
 	@echo "handoff check: the set"
 	$(HANDOFF_COMPARE) --flat $(HANDOFF_FLAT) --flat-reference $(HANDOFF_FLAT_REFERENCE) --model $(HANDOFF_MODEL)
 
