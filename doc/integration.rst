@@ -42,15 +42,61 @@ file                            contents
 ``MANIFEST.txt``                the list above with each file's sha256
 ==============================  ============================================================
 
-The parasitics are extracted with the extraction rules of the ASAP7 platform
-(``rcx_patterns.rules``). The kit has one RC set, so the same SPEF serves SS,
-TT and FF. The technology LEF gives no resistance for M8, M9 and V9, so the
-extraction estimates it from the layer sizes.
+The SPEF comes from the router's own extraction, with the extraction rules of
+the ASAP7 platform (``rcx_patterns.rules``). The kit has one RC set, so the
+same SPEF serves SS, TT and FF. The technology LEF gives no resistance for M8,
+M9 and V9, so the extraction estimates it from the layer sizes. This is not
+the sign-off's extraction. The sign-off extracts with OpenRCX and the same
+rules, and sets the via resistances itself. On the worst SS path
+(``u_remap_engine.lane[19].u_lane.r1_slope[2]`` to ``r2_f[10]``, 20 nets),
+``make spef-compare`` gives these figures.
+
+==========================  =========  ==========  ==========
+quantity                    set        sign-off    difference
+==========================  =========  ==========  ==========
+wire capacitance, 20 nets   1.21 x     1.00 x
+wire resistance, 20 nets    0.97 x     1.00 x
+data path                   860.63 ps  854.92 ps   +5.71 ps
+launch clock                229.65 ps  230.67 ps   -1.02 ps
+capture clock               198.91 ps  199.62 ps   -0.71 ps
+slack                       25.70 ps   31.08 ps    -5.38 ps
+==========================  =========  ==========  ==========
+
+The difference is in the capacitance. Every net of the path has 5 to 69% more
+wire capacitance in the set's SPEF (the first, ``r1_slope[2]``'s fanout of 15,
+1.58 fF against 1.26 fF), also nets that couple to no neighbour, while the
+resistances agree within 3% with the same resistor count on every net. The via
+resistance, which the two extractions set differently, makes the set's
+resistance the lower one, so it is not the cause. The set's SPEF therefore
+reads the data paths slower than the sign-off, by 5.4 ps of setup slack at SS.
+Hold reads 0.7 ps better at FF (5.13 ps against 4.39 ps) and 1.7 ps better at
+SS, because the same capacitance also slows the clock tree's leaves a little
+more on the capture side. Keep the hold margin of the sign-off in mind when you
+time the block flat with this SPEF, or extract the routed layout again with
+your own extractor.
 
 The timing models are written from the functional constraints without the
 port driving cell, one session for each corner, because a driving cell would
 be counted into every arc of the model. Your top-level timer adds the real
-driver from the model's pin capacitance.
+driver from the model's pin capacitance. The model writer's timer is set to
+time the inputs of a gate that carry one signal one by one, as OpenSTA does.
+The same models serve the scan shift mode: ``scan_en`` is held by case
+analysis in both modes and has no budget, and every other port is timed in
+both.
+
+The abstract obstructs M1 to M7 with one rectangle over the whole block, the
+pins included, so your router keeps off the block's signal routing and reaches
+the pins only from outside the die. On M8 and M9 it obstructs only the block's
+own shapes, the supply straps and their vias, and you can route over the rest.
+Besides the M9 straps, ``VDD`` and ``VSS`` have 0.04 um pin stubs on M8 where
+the horizontal M8 straps meet the west and east edges. The Vt implant layers
+are left out of the abstract. ``make handoff-check`` holds the abstract to the
+final DEF: the size, every pin's name, direction, use, layer and rectangles to
+the database unit, the full cover of M1 to M7 outside the pins, and on M8 and
+M9 every shape of the layout inside the obstructions and pins. It is seen to
+fail on nine bad copies (a pin moved by 1 nm and by 0.1 um, renamed, turned
+round or put on another layer, the size changed, the M5 cover removed, the M6
+cover shrunk by 1 um, and one M8 strap's obstruction removed).
 
 Constraints of the set
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -104,29 +150,32 @@ the flat timing of the set in ``make handoff-check``.
 clock         corner  early      late
 ============  ======  =========  =========
 ``clk``       SS      198.47 ps  231.12 ps
+``clk``       TT      148.78 ps  172.32 ps
 ``clk``       FF      120.19 ps  138.71 ps
 ``axil_clk``  SS      195.12 ps  230.44 ps
+``axil_clk``  TT      144.63 ps  169.86 ps
 ``axil_clk``  FF      116.44 ps  135.61 ps
 ============  ======  =========  =========
 
 For example, the pixel inputs' 380 ps budget becomes 611.12 ps after the
-rising edge at the ``clk`` pin for setup at SS. TT was not timed this way.
+rising edge at the ``clk`` pin for setup at SS.
 
 Agreement with the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` times the set's netlist, SPEF and SDC in OpenSTA and
 compares the worst setup and hold of each mode at SS and FF with the sign-off,
-within 2% of the clock period. It then times the SS and FF models in a wrapper
-with the moved budgets and compares every pixel and AXI4-Lite port with the
-flat timing, within 5 ps. In the release run the flat
-timing agreed with the sign-off in every mode and corner, the FF model on every
-port within 3.3 ps, and the SS model on all but four ports. On those four
-(``s_axis_tuser`` and ``s_axis_tvalid`` setup, ``s_axil_wstrb[1]`` and
-``s_axil_arvalid`` hold) the model reads 5.2 to 5.85 ps less slack than
-OpenSTA's flat timing, which is the safe side. The model's writer adds a delay
-where several inputs of a cell switch together, and OpenSTA does not. The TT
-model was not checked.
+within 2% of the clock period. It then times each corner's model in a wrapper
+with the moved budgets, in both modes, and compares every budgeted port with
+the flat timing of the same mode and corner, within 5 ps. The ports are the
+pixel and AXI4-Lite interfaces, both resets, ``scan_in`` and ``scan_out``. The
+sign-off does not time TT, so the flat timing at TT serves only as the TT
+model's reference. In the release 1.0.1 run the flat timing agreed with the
+sign-off in every mode and corner (within 6.9 ps), and every port of every
+model agreed with the flat timing within 1.13 ps (``s_axis_tuser`` hold at TT).
+The check is seen to fail on a budget raised by 200 ps and on three models with
+one pin's tables scaled by 1.2 (``m_axis_tdata[5]`` at SS, ``scan_in[3]`` at TT
+in shift mode, ``rst_n`` at FF).
 
 Pins
 ----
@@ -134,7 +183,7 @@ Pins
 Every signal pin is on M4 (west and east edges) or M5 (north and south
 edges). The block routes signals on M2 to M7 only, and its supply pins are
 the M9 straps, so the SoC may route over the block on M8 and M9 away from
-the straps.
+the straps (section Hand-off set).
 
 ==================================  ======  =====  ==============================================
 ports                               edge    layer  position (um from the die's lower left corner)
