@@ -53,9 +53,9 @@ def main():
     passed = 0
     failed = 0
 
-    # Flat timing of the set against the sign-off
+    # Flat timing of the set, against the sign-off where it times the corner
     flats = {}
-    for path in args.flat:
+    for path, signed_off in [(path, True) for path in args.flat] + [(path, False) for path in args.flat_reference]:
         facts = read_facts(path)
         mode = facts.get("mode")
         corner = facts["corner"]
@@ -64,6 +64,10 @@ def main():
             if check not in facts["worst"]:
                 sys.exit(f"handoff check: no worst {check} in {path}")
             slack, clock, period = facts["worst"][check]
+            if not signed_off:
+                print(f"handoff check: flat {check} {mode} {corner}: {slack:.2f} ps, not compared, "
+                      f"the sign-off does not time {corner}")
+                continue
             key = f"{check}_slack_{mode}_{corner.upper()}_ns"
             if key not in figures:
                 print(f"handoff check: FAIL {check} {mode} {corner}: the sign-off report has no {key}")
@@ -80,19 +84,6 @@ def main():
                 passed += 1
             else:
                 failed += 1
-
-    # Flat timing at corners without a sign-off figure
-    for path in args.flat_reference:
-        facts = read_facts(path)
-        mode = facts.get("mode")
-        corner = facts["corner"]
-        flats[(mode, corner)] = facts
-        for check in CHECKS:
-            if check not in facts["worst"]:
-                sys.exit(f"handoff check: no worst {check} in {path}")
-            slack = facts["worst"][check][0]
-            print(f"handoff check: flat {check} {mode} {corner}: {slack:.2f} ps, not compared, "
-                  f"the sign-off does not time {corner}")
 
     # Block model against the flat timing of the same ports
     for path in args.model:

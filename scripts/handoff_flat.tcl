@@ -6,23 +6,11 @@ set mode $::env(CHECK_MODE)
 set facts $::env(CHECK_FACTS)
 set top callanderine_ltm
 
-# Read the kit's libraries of the corner
-source scripts/handoff_libraries.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    read_kit_library $family $vt $corner
-  }
-}
-foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-
-# Read the set's netlist, constraints and parasitics
+# Read the set
 # The parasitics come after the constraints, because a load set later is not
 # seen by nets that were already reduced.
-read_verilog $set_dir/$top.v
-link_design $top
-read_sdc $set_dir/${top}_$mode.sdc
+source scripts/handoff_libraries.tcl
+read_set $set_dir $top $mode $corner
 read_spef $set_dir/$top.spef
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -1,4 +1,4 @@
-# Kit libraries of a corner
+# Kit libraries and the set
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -18,4 +18,19 @@ proc read_kit_library {family vt corner} {
     default {set path $::lib_dir/asap7sc7p5t_${family}_${vt}_${suffix}_nldm_211120.lib.gz}
   }
   read_liberty $path
+}
+
+# Read every library of a corner, then the set's netlist and a mode's constraints
+proc read_set {set_dir top mode corner} {
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      read_kit_library $family $vt $corner
+    }
+  }
+  foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
+    read_liberty $::lib_dir/$macro.lib
+  }
+  read_verilog $set_dir/$top.v
+  link_design $top
+  read_sdc $set_dir/${top}_$mode.sdc
 }

@@ -4,19 +4,9 @@ set set_dir $::env(HANDOFF_DIR)
 set corner $::env(CHECK_CORNER)
 set top callanderine_ltm
 
-# Read the kit's libraries, the set's netlist and one extraction
+# Read the set with one extraction
 source scripts/handoff_libraries.tcl
-foreach vt {LVT RVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    read_kit_library $family $vt $corner
-  }
-}
-foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64} {
-  read_liberty $lib_dir/$macro.lib
-}
-read_verilog $set_dir/$top.v
-link_design $top
-read_sdc $set_dir/${top}_func.sdc
+read_set $set_dir $top func $corner
 read_spef $::env(COMPARE_SPEF)
 
 # Report the worst register path, or the path through the given pins
