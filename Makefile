@@ -69,7 +69,7 @@ PERIOD_NS := $(shell python3 scripts/design_field.py period_ns)
 bench: $(BENCH_DIR)/passed
 
 $(BENCH_DIR)/inputs.stamp: FORCE
-	@scripts/stamp $@ design.json $(BENCH_SOURCES) tests/cases tools/tools.mk
+	@scripts/stamp $@ design.json $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/cases tools/tools.mk
 
 # Run once for each plusargs entry, as sign-off does, and pass only on BENCH PASS.
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.stamp
@@ -114,6 +114,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 -include scripts/checks.mk
 -include tests/tall_frames.mk
 -include tests/faults/faults.mk
+-include tests/mutants/mutants.mk
 
 # Equivalence
 # The last netlist of the flow is proved, or the synthesized one while no
@@ -146,7 +147,7 @@ signoff-ci:
 # The whole run builds the layout to GDS and the hand-off set, whose views
 # the sign-off holds to the committed ones, then runs the sign-off and the
 # project's own checks, and fails if any of them fails.
-SIGNOFF_STEPS := checks window-wires tall-frames handoff-check timing-excerpt spef-compare
+SIGNOFF_STEPS := checks window-wires tall-frames mutant-compare handoff-check timing-excerpt spef-compare
 
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \

@@ -53,6 +53,7 @@
       "+test=errors",
       "+test=reset_core",
       "+test=reset_axil",
+      "+test=restart",
       "+test=axil"
     ]
   },

@@ -140,6 +140,13 @@ run                       drives                                          checks
                                                                           and the curve table kept; a read and a write
                                                                           taken at F + 2; the next frame bypasses while
                                                                           CURVE_UPDATE is still set
+``restart``               four frames cut by ``rst_n`` from chosen        nothing comes out of a cut frame, STATUS reads
+                          cycles of slots 2, 14, 22 and 28, for 200,      BUSY alone 40 edges into each next frame, the
+                          50, 1 and 30 edges, each followed by a frame    fifth frame bit exact, stray input while idle
+                          from F + 2; stray input (pixels without TUSER   sets nothing, the bypassed frame equals its
+                          and TUSER without TVALID) before the first      input
+                          frame, in every reset and after the fifth;
+                          then a frame with ENABLE 0
 ``axil``                  the register port alone                         reset values, named bits only, address bits 1:0
                                                                           ignored, DECERR with data 0 on eight unmapped
                                                                           addresses, WSTRB on CTRL and HEIGHT, CURVE
@@ -169,7 +176,10 @@ figure                   measured as                                         goa
 =======================  ==================================================  ======  =========
 
 The RTL column is from the eight runs on the RTL at commit 3633a19, which all
-passed in Verilator and on the simulator with the same printed lines.
+passed in Verilator and on the simulator with the same printed lines. The
+table below is from the nine runs on the RTL of commit fed561c, which also
+printed the same lines on both. The eight older runs printed the same counts
+and figures as at 3633a19.
 
 =============  ========  ==============  ======  =====
 run            edges     pixels checked  writes  reads
@@ -181,11 +191,12 @@ bypass         104,037   16,384          68      2
 errors         282,981   49,152          146     19
 reset_core     80,571    9,516           137     73
 reset_axil     92,842    16,384          72      71
+restart        166,453   16,384          68      7
 axil           1,121     0               91      102
 =============  ========  ==============  ======  =====
 
-The eight runs took 8.5 s together in Verilator, against the sign-off's limit
-of 40 s.
+The nine runs took 6.2 s and 9.2 s together in Verilator in two sign-off
+runs, against the sign-off's limit of 40 s.
 
 Assertions
 ----------
@@ -373,31 +384,106 @@ The sign-off's mutant check draws 30 mutants over all modules and 20 in
 control logic, and runs every bench run on each with the RTL assertions left
 out. A surviving mutant is answered with a better test, or with the reason why
 no pin can see it. The design and the draw are never changed to remove one.
-The two draws below were run on the RTL and bench of commit 21fd641.
+Both draws below were run with the nine runs of section Runs on the RTL of
+commit fed561c.
 
 =========  ===========  =================  ============================
 draw       all modules  control logic      survivors
 =========  ===========  =================  ============================
 default    28 of 30     18 of 20           8, 23, 91, 108
-seed 2     28 of 30     19 of 20           0, 1, 98
+seed 2     29 of 30     19 of 20           1, 98
 =========  ===========  =================  ============================
 
-One more control mutant of the default draw (95) was proved equivalent and
-replaced. In the seed 2 draw, mutant 97 (``rdata_q`` of the AXI4-Lite slave
-loaded in every cycle) survived until the ``curves`` run held a STATUS read
-across a TUSER edge. It is now caught there, because RDATA takes up BUSY while
-RVALID waits for RREADY.
+Mutant 95 of the default draw and mutant 0 of the seed 2 draw were proved
+equivalent and replaced. In the seed 2 draw, mutant 97 (``rdata_q`` of the
+AXI4-Lite slave loaded in every cycle) survived until the ``curves`` run held
+a STATUS read across a TUSER edge. It is caught there, because RDATA takes up
+BUSY while RVALID waits for RREADY.
 
-Every survivor was also applied by hand to a copy of the RTL. All eight runs
-pass on each copy, as the check found. Each copy was then run beside the
-unchanged RTL under random stimulus, with every output pin hashed at every
-edge. A seed drives 25 frames of 16, 24 or 32 lines on random curves, some in
-bypass, some at the minimum blanking and some after a gap, with dropped
-pixels, stray pixels while idle and a core reset at a random edge in about a
-third of the frames. Over 24 seeds every survivor agreed with the RTL at every
-edge, and a control mutant that the bench catches (default draw, 105)
-differed in every seed. The comparison bench and the mutated copies are kept
-out of the repository, so this evidence is a record and not a check.
+The ``restart`` run was written against the four survivors of the default
+draw. It cuts four frames with ``rst_n`` at chosen cycles. The first reset
+comes in slot 2 while the first G1 row is written and ``g1_write_q`` is set
+(mutant 91), the second in slot 14 while the level-2 memory builds the first
+G3 row (mutant 8), the third in slot 22 while the first level-2 jobs pass the
+engine (mutant 108), and the last in the last lead-in slot. The resets last
+200, 50, 1 and 30 edges, stray input runs through each of them, and each next
+frame starts at F + 2. The fifth frame runs to its end and is followed by
+stray input while the block is idle (mutant 23) and by a bypassed frame. None
+of the four survivors fails the run, so the check still finds them. The run
+is kept for what it checks of the interface.
+
+Mutant comparison
+~~~~~~~~~~~~~~~~~
+
+Every survivor of both draws is kept as a patch in ``tests/mutants``, with the
+outcome that its comparison must have (``Expect``) and a signal that the
+mutant changes (``Watch``). To run them, run this from the project's root::
+
+   make mutant-compare
+
+For each patch, the target copies the RTL into ``build/mutant_compare/NAME``
+(``COMPARE_DIR`` moves it), applies the patch and puts the prefix ``mutant_``
+on every module name of the copy. ``tb/mutant_compare_tb.sv`` then simulates
+the copy beside the unchanged RTL with the same inputs, and compares all 92
+output bits, ``scan_out`` included, at every ``clk`` edge, where an X only
+matches an X. The copy runs without its assertions, as in the sign-off's
+check, and the unchanged RTL keeps its own. Each seed starts with both resets
+and a random curve set, and sends eight frames with this stimulus:
+
+- heights of 16, 24, 32 and 40 lines, and now and then a frame dropped at an
+  illegal height
+- half of the frames at the minimum blanking, the others after a gap of up to
+  3,000 edges, some of them after a new curve set (identity, flat-topped or
+  random, with ENABLE cleared in a tenth of the sets)
+- random, ramp, block and two-level pictures, with dropped pixels, stray
+  pixels (with TUSER only while a frame is in flight), TUSER and TLAST at
+  wrong pixels, and random data, TUSER and TLAST whenever TVALID is 0
+- ``rst_n`` in a third of the frames, at a random edge from four edges before
+  the TUSER to four after the end, for 1 to 4 or up to 600 edges, with the
+  next TUSER at F + 1, F + 2 or later
+- ``axil_rst_n`` in a tenth of the frames, for up to 12 ``axil_clk`` edges
+- accesses at random times with random waits on every channel, which read
+  and clear STATUS, write CTRL, read and write the curves (refused in flight)
+  and reach unmapped addresses, with random WSTRB
+
+A patch passes when its run ends as its ``Expect`` line says and the watched
+signal differed from the unchanged RTL's at some edge, which shows that the
+stimulus reached the mutant. A patch that does not apply, a run that does not
+build, crashes or ends without its verdict, and a watched signal that never
+differs all fail the target. Mutant 105 of the default draw (``r1_valid_q``
+inverted), which the ``reset_core`` run catches, is kept as a patch that must
+differ, so every run of the target shows that the comparison can see a
+difference. A copy of it marked ``agree`` failed the target, as did a watched
+signal that the mutant does not change, a patch that did not apply and one
+that did not build.
+
+The defaults are 24 seeds of eight frames (``COMPARE_SEEDS`` and
+``COMPARE_FRAMES``). With them, each comparison ran 192 frames, of which 55
+were cut by a core reset and 24 dropped at an illegal height, with 15
+AXI4-Lite resets, 8,274 accesses and 9,496,023 edges. The whole target took
+1 minute 54 seconds in one run and 2 minutes 11 seconds in another.
+
+===============  ==========================================  =====================  ==================================
+patch            watched signal                              edges where it         outcome
+                                                             differed
+===============  ==========================================  =====================  ==================================
+``default_8``    ``u_level2_memory.u_lvl_c_wrap.read_data``  8,869,003, all X       agrees at every edge
+``default_23``   ``u_pyramid_builder.u_reduce_g1.history``   289,375                agrees at every edge
+``default_91``   ``u_level1_memory.g1_write_q``              44,848, and 880 X      agrees at every edge
+``default_108``  ``u_coef_store.l1_coef``                    7,515,958, and         agrees at every edge
+                                                             58,253 X
+``seed2_1``      ``u_delay_line.macros[1].request``          244,213                agrees at every edge
+``seed2_98``     ``u_level1_memory.g2_tap4_live_q``          73,223, and 879 X      agrees at every edge
+``default_105``  ``u_remap_engine.r2_valid_q``               30,571                 differs at edge 30,592 of seed 1,
+                                                                                    the first output pixel (000
+                                                                                    against xxx)
+===============  ==========================================  =====================  ==================================
+
+For mutant 8 every difference is an X, because the SRAM model drives X in the
+cycle after one without an access and the mutant's read register loads it.
+The X edges of mutants 91 and 98 come before the flag has been loaded in both
+designs after power-up. Those of mutant 108 come from coefficients that the mutant
+loads from level-1 windows whose words are not yet written after power-up.
 
 The survivors cannot be seen at the pins, for these reasons.
 
@@ -405,34 +491,38 @@ The survivors cannot be seen at the pins, for these reasons.
 draw      mutant                                 why no pin can see it
 ========  =====================================  ==============================================
 default   8: ``enable_q`` stuck at 1 in          The level-2 wrapper's read register then also
-          ``read_q`` of ``u_lvl_c_wrap``         loads in cycles after no access, so a read is
-                                                 held for one cycle instead of until the next
-                                                 read. Every reader of ``u_lvl_c`` data samples
-                                                 it exactly three cycles after its own request:
+          ``read_q`` of ``u_lvl_c_wrap``         loads in the cycle after one without an
+                                                 access, with the macro's output of that idle
+                                                 cycle, so a read is held only until the next
+                                                 idle cycle instead of until the next read.
+                                                 Every reader of ``u_lvl_c`` data samples it
+                                                 exactly three cycles after its own request:
                                                  the G2 and G3 merges, the G3 taps, the L2
                                                  column and the O3 rows. Taps loaded in slots
                                                  without those reads feed no G3 write, live O3
                                                  row or L2 job in either design.
 default   23: ``frame_busy`` stuck at 1 in the   The G1 reduce then also strobes while idle,
           strobe of ``u_reduce_g1``              where ``cycle`` rests at 255 after a frame.
-                                                 Only its column registers and five-column
-                                                 history move, never its output, which needs a
-                                                 column phase that cycle 255 does not have. G1
-                                                 row 0 is made in slot 2 from columns strobed
-                                                 in that slot, with the first columns mirrored
-                                                 onto them, so nothing from the idle time is
-                                                 used.
+                                                 After a core reset it rests at 0, where the
+                                                 mutant does not strobe. Only the column
+                                                 registers and the five-column history move,
+                                                 never the output, which needs a column phase
+                                                 that cycle 255 does not have. G1 row 0 is
+                                                 made in slot 2 from columns strobed in that
+                                                 slot, with the first columns mirrored onto
+                                                 them, so nothing from the idle time is used.
 default   91: reset lost for ``g1_write_q``      A core reset while the flag is set (from cycle
                                                  22 of an even slot from 2 to H to cycle 21 of
                                                  the next slot) leaves it set, and the next
                                                  frame then writes level-1 words 251 to 255 in
                                                  cycles 2 to 18 of slot 0, with the last word
-                                                 read and a stale G1 value. At a frame start
-                                                 these words hold the previous frame's data
-                                                 anyway, and the frame writes every G1, O1 and
-                                                 O2 row before it reads it. The one older row
-                                                 that is read, the O1 row above the top in slot
-                                                 29, is replaced by the live row.
+                                                 read and a stale G1 value. No other access of
+                                                 the level-1 memory falls in those cycles. At a
+                                                 frame start these words hold the previous
+                                                 frame's data anyway, and the frame writes every
+                                                 G1, O1 and O2 row before it reads it. The one
+                                                 older row that is read, the O1 row above the
+                                                 top in slot 29, is replaced by the live row.
 default   108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every tag that
                                                  leaves the engine, also of jobs that no slot
                                                  enabled, and of a level-0 window repeated in a
@@ -440,16 +530,11 @@ default   108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every
                                                  level's coefficient one cycle after its own
                                                  job arrives, when both designs hold the same
                                                  value, and a repeated window gives the same
-                                                 coefficient. The other loads reach O0, O1 and
-                                                 O2 values that are neither sent, written nor
-                                                 taken live in those cycles. With assertions
-                                                 on, the arrival check of ``coef_store`` fires
-                                                 at once.
-seed 2    0: ``cycle - 54`` becomes              The L2 even-word address is bits 9:3 of the
-          ``cycle - 52`` for the L2 even word    difference, which is the same at every request
-                                                 cycle ``8x + 54``, and the address counts only
-                                                 while its port requests. The mutant is
-                                                 equivalent.
+                                                 coefficient and center pixel. The other loads
+                                                 reach O0, O1 and O2 values that are neither
+                                                 sent, written nor taken live in those cycles.
+                                                 With assertions on, the arrival check of
+                                                 ``coef_store`` fires at once.
 seed 2    1: phase 5 also requests delay-line    Macro 1 then makes an extra read, at the
           macro 1 while it reads macro 0         address of the macro 0 word, in a cycle when
                                                  no stream uses macro 1. Every reader of macro
@@ -467,6 +552,13 @@ seed 2    98: latch condition of                 The flag then follows the sched
                                                  slots (``4j + 6``), so a G2 slot and the slot
                                                  after it always agree.
 ========  =====================================  ==============================================
+
+These six mutants remain a weakness of the tests. No run of the bench fails
+on them, the reasons above are arguments and not proofs, and the comparison
+shows only that its random stimulus did not tell them apart from the RTL.
+``make signoff`` runs the comparison after the sign-off, but it is not part of
+``make bench``, CI or the sign-off's own mutant check, which still counts the
+six as survivors.
 
 Readings of the documents
 -------------------------
@@ -501,13 +593,18 @@ What is not checked
 - BUSY and curve writes within three edges after ``rst_n`` is first sampled
   0. The bench makes no access there.
 - A CTRL or HEIGHT write judged at the edge of a TUSER.
-- Input faults in a bypassed frame, and a TUSER with TVALID at 0.
+- Input faults in a bypassed frame, and a TUSER with TVALID at 0 while a
+  frame is in flight. The ``restart`` run sends such a TUSER only while the
+  block is idle or in reset.
 - Heights above 32 lines in the sign-off bench. The tall-frame runs
   (``make tall-frames``, part of ``make signoff``) send one frame of 4,088
   lines and two of 1,088 lines at the minimum blanking, bit exact, on the RTL
   only and without input faults, bypass or resets.
 - Stimulus is directed and fixed. No run draws random values, so every run
   repeats exactly.
+- The six surviving mutants of section Mutants. No bench run fails on them,
+  and ``make mutant-compare``, which compares them with the RTL under random
+  stimulus in ``make signoff``, is evidence and not a proof.
 - The assertions run on the RTL only, because the gate-level runs carry none.
   The random-start runs and the seeded faults are not part of ``make bench``,
   CI or the sign-off.

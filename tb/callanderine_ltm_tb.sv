@@ -4,17 +4,16 @@
 
 module callanderine_ltm_tb;
 
-  // Frame geometry and schedule
-  localparam int WIDTH = 512;
-  localparam int LINE_CYCLES = 1024;
-  localparam int FLUSH_LINES = 29;
-  localparam int FLUSH_TAIL = 256;
+`include "callanderine_ltm_bench.svh"
+
+  // Design under test
+  `CALLANDERINE_LTM(callanderine_ltm, dut, block_outputs)
+
+  // Limits of the runs
   localparam int LATENCY_FLOOR = 29 * 1024;
   localparam int LATENCY_GOAL = 40960;
   localparam int MAX_HEIGHT = 32;
   localparam int CASE_PIXELS = MAX_HEIGHT * WIDTH;
-  localparam int NEVER = 32'h3fff_ffff;
-  localparam int ACCESS_TIMEOUT = 2000;
 
   // Test cases
   localparam int CASE_WORKLOAD_A = 0;
@@ -31,117 +30,6 @@ module callanderine_ltm_tb;
   localparam int MODE_CURVES = 0;
   localparam int MODE_BYPASS = 1;
   localparam int MODE_DROP = 2;
-
-  // Register map
-  localparam logic [11:0] ADDR_CTRL = 12'h000;
-  localparam logic [11:0] ADDR_HEIGHT = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_CURVE = 12'h100;
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [1:0] DECERR = 2'b11;
-  localparam logic [31:0] CURVE_MASK = 32'h00ff_0fff;
-
-  // STATUS bits
-  localparam logic [31:0] MISSING_PIXEL = 32'h001;
-  localparam logic [31:0] TLAST_ERROR = 32'h002;
-  localparam logic [31:0] TUSER_ERROR = 32'h004;
-  localparam logic [31:0] EXTRA_PIXEL = 32'h008;
-  localparam logic [31:0] HEIGHT_ERROR = 32'h010;
-  localparam logic [31:0] CURVE_BYPASS = 32'h020;
-  localparam logic [31:0] CURVE_REFUSED = 32'h040;
-  localparam logic [31:0] BUSY = 32'h100;
-  localparam logic [31:0] CURVES_INVALID = 32'h200;
-
-  // Ports
-  logic clk = 1'b0;
-  logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
-  logic s_axis_tvalid = 1'b0;
-  logic [15:0] s_axis_tdata = '0;
-  logic s_axis_tuser = 1'b0;
-  logic s_axis_tlast = 1'b0;
-  wire m_axis_tvalid;
-  wire [15:0] m_axis_tdata;
-  wire m_axis_tuser;
-  wire m_axis_tlast;
-  logic s_axil_awvalid = 1'b0;
-  wire s_axil_awready;
-  logic [11:0] s_axil_awaddr = '0;
-  logic s_axil_wvalid = 1'b0;
-  wire s_axil_wready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0] s_axil_wstrb = '0;
-  wire s_axil_bvalid;
-  logic s_axil_bready = 1'b0;
-  wire [1:0] s_axil_bresp;
-  logic s_axil_arvalid = 1'b0;
-  wire s_axil_arready;
-  logic [11:0] s_axil_araddr = '0;
-  wire s_axil_rvalid;
-  logic s_axil_rready = 1'b0;
-  wire [31:0] s_axil_rdata;
-  wire [1:0] s_axil_rresp;
-  logic scan_en = 1'b0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
-
-  callanderine_ltm dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .axil_clk(axil_clk),
-    .axil_rst_n(axil_rst_n),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tuser(s_axis_tuser),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // Clocks
-  // Edges of clk are counted from 1. axil_clk rises on the odd ones.
-  real period_ns = 0.941;
-  int edge_count = 0;
-
-  initial begin
-    int period_ps;
-    int high_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
-    period_ps = int'(period_ns * 1000.0);
-    high_ps = period_ps / 2;
-    forever begin
-      #((period_ps - high_ps) / 1000.0);
-      edge_count = edge_count + 1;
-      clk = 1'b1;
-      axil_clk = ~axil_clk;
-      #(high_ps / 1000.0);
-      clk = 1'b0;
-    end
-  end
 
   // Run bookkeeping
   int error_count = 0;
@@ -179,14 +67,6 @@ module callanderine_ltm_tb;
     error_count = error_count + 1;
     $display("ERROR at edge %0d: %s", edge_count, message);
     end_run();
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0d] %s", edge_count, message);
-  endfunction
-
-  function automatic int frame_length(int height);
-    return LINE_CYCLES * (height + FLUSH_LINES) + FLUSH_TAIL;
   endfunction
 
   function automatic int odd_from(int edge_number);
@@ -269,14 +149,18 @@ module callanderine_ltm_tb;
   endtask
 
   // Pixel plans
-  // A plan drives the lines of one case from its TUSER edge. An override
-  // replaces what is driven at one edge, to inject a fault.
+  // A plan drives the lines of one case from its TUSER edge, up to its stop
+  // edge. An override replaces what is driven at one edge, to inject a fault.
+  // Stray input fills the edges of its window that no plan drives.
   localparam int PLAN_SLOTS = 16;
   int plan_count = 0;
   int plan_start [PLAN_SLOTS];
+  int plan_stop [PLAN_SLOTS];
   int plan_lines [PLAN_SLOTS];
   int plan_case [PLAN_SLOTS];
   int plan_mode [PLAN_SLOTS];
+  int stray_from = 0;
+  int stray_to = 0;
 
   localparam int OVERRIDE_SLOTS = 64;
   int override_count = 0;
@@ -294,6 +178,7 @@ module callanderine_ltm_tb;
     end
     if (start <= edge_count + 1) fail($sformatf("bench: frame planned at edge %0d, which has passed", start));
     plan_start[plan_count] = start;
+    plan_stop[plan_count] = NEVER;
     plan_lines[plan_count] = lines;
     plan_case[plan_count] = case_id;
     plan_mode[plan_count] = mode;
@@ -318,12 +203,8 @@ module callanderine_ltm_tb;
     return start + LINE_CYCLES * y + 2 * x;
   endfunction
 
-  // Resets
-  // rst_n and axil_rst_n are driven low for the edges in [from, to).
-  int core_reset_from = 1;
-  int core_reset_to = 17;
-  int axil_reset_from = 1;
-  int axil_reset_to = 17;
+  // Reset history
+  // The last levels driven tell when each synchronized reset acts.
   bit core_reset_history [4] = '{4{1'b0}};
   bit axil_reset_history [8] = '{8{1'b0}};
   int core_reset_edge = -100;
@@ -604,7 +485,7 @@ module callanderine_ltm_tb;
     data = {4'h5, t[11:0]};
     for (int p = 0; p < plan_count; p++) begin
       offset = t - plan_start[p];
-      if (offset >= 0 && offset < LINE_CYCLES * plan_lines[p] && offset % 2 == 0) begin
+      if (offset >= 0 && offset < LINE_CYCLES * plan_lines[p] && offset % 2 == 0 && t < plan_stop[p]) begin
         x = (offset % LINE_CYCLES) / 2;
         y = offset / LINE_CYCLES;
         valid = 1'b1;
@@ -612,6 +493,14 @@ module callanderine_ltm_tb;
         last = x == WIDTH - 1;
         data = {4'(x ^ y ^ 9), case_in[plan_case[p] * CASE_PIXELS + y * WIDTH + x][11:0]};
       end
+    end
+
+    // Send a pixel without TUSER on odd edges of the stray window, and TUSER without TVALID on even ones
+    if (!valid && t >= stray_from && t < stray_to) begin
+      valid = t % 2 == 1;
+      user = t % 2 == 0;
+      last = t % 8 == 1;
+      data = {4'h3, 12'(t * 29)};
     end
     for (int i = 0; i < override_count; i++) begin
       if (override_edge[i] == t) begin
@@ -623,11 +512,7 @@ module callanderine_ltm_tb;
         last = override_last[i];
       end
     end
-    s_axis_tvalid = valid;
-    s_axis_tdata = data;
-    s_axis_tuser = user;
-    s_axis_tlast = last;
-    rst_n = !(t >= core_reset_from && t < core_reset_to);
+    drive_pixel(t, valid, data, user, last);
     core_reset_history[t % 4] = rst_n;
   endfunction
 
@@ -663,11 +548,9 @@ module callanderine_ltm_tb;
   logic [1:0] read_resp = '0;
 
   function automatic void drive_axil(int t);
-    bit in_reset;
-    in_reset = t >= axil_reset_from && t < axil_reset_to;
-    axil_rst_n = !in_reset;
+    drive_axil_reset(t);
     axil_reset_history[t % 8] = axil_rst_n;
-    if (in_reset) begin
+    if (!axil_rst_n) begin
       if (write_active) write_dropped = 1'b1;
       if (read_active) read_dropped = 1'b1;
       write_active = 1'b0;
@@ -878,11 +761,6 @@ module callanderine_ltm_tb;
   end
 
   // Sequencer tasks
-  // These run on rising edges, so nothing they set races the falling-edge driver.
-  task automatic wait_edge(int edge_number);
-    while (edge_count < edge_number) @(posedge clk);
-  endtask
-
   task automatic write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int aw_from, int w_from, int b_from);
     int limit;
     limit = edge_count + ACCESS_TIMEOUT;
@@ -1407,6 +1285,63 @@ module callanderine_ltm_tb;
     wait_output(start + frame_length(16) + 40, 16);
   endtask
 
+  // Send stray input while idle or in reset
+  task automatic send_strays(int from, int to);
+    if (edge_count > from - 2) fail($sformatf("bench: stray input at edge %0d cannot be placed", from));
+    stray_from = from;
+    stray_to = to;
+  endtask
+
+  // Cut a planned frame with rst_n, and start the next one at F + 2
+  task automatic restart(int plan, int slot, int cycle, int length, int next_case, output int next_start);
+    int from;
+    from = plan_start[plan] + LINE_CYCLES * slot + cycle;
+    reset_core(from, from + length);
+    send_strays(from + 2, from + length + 2);
+    plan_stop[plan] = from + length;
+    next_start = from + length + 2;
+    plan_frame(next_start, next_case, 16, MODE_CURVES);
+    note($sformatf("rst_n low for edges %0d to %0d, from cycle %0d of slot %0d", from, from + length - 1, cycle, slot));
+    wait_edge(next_start + 40);
+    expect_status(BUSY);
+  endtask
+
+  // Run restart
+  task automatic run_restart();
+    int start;
+    watchdog_edges = 220000;
+    load_case(CASE_WORKLOAD_A);
+    load_case(CASE_WORKLOAD_B);
+    load_curves(CASE_WORKLOAD_A, 2'b01);
+    reg_write(ADDR_HEIGHT, 16);
+
+    // Stray input before the first frame sets nothing
+    send_strays(edge_count + 4, edge_count + 1000);
+    wait_edge(edge_count + 1000);
+    expect_status(0);
+
+    // Cut four frames at their first G1 write, the first G3 row, the first
+    // L2 row and the last lead-in row, each restarted at F + 2
+    start = edge_count + 40;
+    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+    restart(plan_count - 1, 2, 300, 200, CASE_WORKLOAD_B, start);
+    restart(plan_count - 1, 14, 500, 50, CASE_WORKLOAD_A, start);
+    restart(plan_count - 1, 22, 700, 1, CASE_WORKLOAD_B, start);
+    restart(plan_count - 1, 28, 1000, 30, CASE_WORKLOAD_A, start);
+
+    // The fifth runs to its end, and is followed by stray input and a bypassed frame
+    send_strays(start + frame_length(16), start + frame_length(16) + 2000);
+    wait_idle(start, 16);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_edge(start + frame_length(16) + 2000);
+    expect_status(0);
+    start = edge_count + 40;
+    plan_frame(start, CASE_WORKLOAD_B, 16, MODE_BYPASS);
+    wait_output(start, 16);
+    wait_idle(start, 16);
+    expect_status(0);
+  endtask
+
   // Run axil
   task automatic run_axil();
     logic [11:0] unmapped [8] = '{12'h00c, 12'h010, 12'h0fc, 12'h200, 12'h3fc, 12'h800, 12'h904, 12'hffc};
@@ -1556,6 +1491,7 @@ module callanderine_ltm_tb;
       "errors": run_errors();
       "reset_core": run_reset_core();
       "reset_axil": run_reset_axil();
+      "restart": run_restart();
       "axil": run_axil();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -4,119 +4,22 @@
 
 module tall_frames_tb;
 
-  // Frame geometry and schedule
-  localparam int WIDTH = 512;
-  localparam int LINE_CYCLES = 1024;
-  localparam int FLUSH_LINES = 29;
-  localparam int FLUSH_TAIL = 256;
+`include "callanderine_ltm_bench.svh"
+`include "axil_access.svh"
+
+  // Design under test
+  `CALLANDERINE_LTM(callanderine_ltm, dut, block_outputs)
+
+  // Frame limits
   localparam int LATENCY = 29 * 1024 + 35;
   localparam int MIN_HEIGHT = 16;
   localparam int MAX_HEIGHT = 4088;
   localparam int MAX_FRAMES = 2;
-  localparam int RESET_EDGES = 16;
-  localparam int ACCESS_TIMEOUT = 2000;
   localparam int REPORT_LIMIT = 10;
 
   // A slot holds the largest frame and one guard word, which catches a long file.
   localparam int SLOT_PIXELS = MAX_HEIGHT * WIDTH + 1;
   localparam logic [15:0] UNSET = 16'hf000;
-
-  // Register map
-  localparam logic [11:0] ADDR_CTRL = 12'h000;
-  localparam logic [11:0] ADDR_HEIGHT = 12'h004;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
-  localparam logic [11:0] ADDR_CURVE = 12'h100;
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [31:0] CURVE_MASK = 32'h00ff_0fff;
-  localparam logic [31:0] BUSY = 32'h100;
-
-  // Ports
-  logic clk = 1'b0;
-  logic axil_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_rst_n = 1'b0;
-  logic s_axis_tvalid = 1'b0;
-  logic [15:0] s_axis_tdata = '0;
-  logic s_axis_tuser = 1'b0;
-  logic s_axis_tlast = 1'b0;
-  wire m_axis_tvalid;
-  wire [15:0] m_axis_tdata;
-  wire m_axis_tuser;
-  wire m_axis_tlast;
-  logic s_axil_awvalid = 1'b0;
-  wire s_axil_awready;
-  logic [11:0] s_axil_awaddr = '0;
-  logic s_axil_wvalid = 1'b0;
-  wire s_axil_wready;
-  logic [31:0] s_axil_wdata = '0;
-  logic [3:0] s_axil_wstrb = '0;
-  wire s_axil_bvalid;
-  logic s_axil_bready = 1'b0;
-  wire [1:0] s_axil_bresp;
-  logic s_axil_arvalid = 1'b0;
-  wire s_axil_arready;
-  logic [11:0] s_axil_araddr = '0;
-  wire s_axil_rvalid;
-  logic s_axil_rready = 1'b0;
-  wire [31:0] s_axil_rdata;
-  wire [1:0] s_axil_rresp;
-  wire [31:0] scan_out;
-
-  callanderine_ltm dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .axil_clk(axil_clk),
-    .axil_rst_n(axil_rst_n),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tdata(s_axis_tdata),
-    .s_axis_tuser(s_axis_tuser),
-    .s_axis_tlast(s_axis_tlast),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
-    .s_axil_awvalid(s_axil_awvalid),
-    .s_axil_awready(s_axil_awready),
-    .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_wvalid(s_axil_wvalid),
-    .s_axil_wready(s_axil_wready),
-    .s_axil_wdata(s_axil_wdata),
-    .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_bvalid(s_axil_bvalid),
-    .s_axil_bready(s_axil_bready),
-    .s_axil_bresp(s_axil_bresp),
-    .s_axil_arvalid(s_axil_arvalid),
-    .s_axil_arready(s_axil_arready),
-    .s_axil_araddr(s_axil_araddr),
-    .s_axil_rvalid(s_axil_rvalid),
-    .s_axil_rready(s_axil_rready),
-    .s_axil_rdata(s_axil_rdata),
-    .s_axil_rresp(s_axil_rresp),
-    .scan_en(1'b0),
-    .scan_in(32'b0),
-    .scan_out(scan_out)
-  );
-
-  // Clocks
-  // Edges of clk are counted from 1. axil_clk rises on the odd ones.
-  real period_ns = 0.941;
-  int edge_count = 0;
-
-  initial begin
-    int period_ps;
-    int high_ps;
-    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.941;
-    period_ps = int'(period_ns * 1000.0);
-    high_ps = period_ps / 2;
-    forever begin
-      #((period_ps - high_ps) / 1000.0);
-      edge_count = edge_count + 1;
-      clk = 1'b1;
-      axil_clk = ~axil_clk;
-      #(high_ps / 1000.0);
-      clk = 1'b0;
-    end
-  end
 
   // Run settings
   string run_name = "tall";
@@ -142,14 +45,6 @@ module tall_frames_tb;
   int last_output [MAX_FRAMES];
   int latency [MAX_FRAMES];
   int reports = 0;
-
-  function automatic int frame_length(int height);
-    return LINE_CYCLES * (height + FLUSH_LINES) + FLUSH_TAIL;
-  endfunction
-
-  function automatic void note(string message);
-    $display("[%0d] %s", edge_count, message);
-  endfunction
 
   function automatic void bench_error(string message);
     bench_errors = bench_errors + 1;
@@ -209,11 +104,7 @@ module tall_frames_tb;
         data = {4'(x ^ y ^ 5), pixels_in[f * SLOT_PIXELS + y * WIDTH + x][11:0]};
       end
     end
-    s_axis_tvalid = valid;
-    s_axis_tdata = data;
-    s_axis_tuser = user;
-    s_axis_tlast = last;
-    rst_n = t > RESET_EDGES;
+    drive_pixel(t, valid, data, user, last);
   endfunction
 
   // Check the output stream at edge t
@@ -269,48 +160,6 @@ module tall_frames_tb;
                      frame_height[wanted], mismatches[wanted]));
   endfunction
 
-  // AXI4-Lite master
-  // One access at a time. The channels are driven before an axil_clk edge,
-  // and a handshake is taken from the slave's outputs for that edge.
-  bit access_open = 1'b0;
-  bit access_write = 1'b0;
-  logic [11:0] access_address = '0;
-  logic [31:0] access_data = '0;
-  logic [31:0] access_rdata = '0;
-  logic [1:0] access_resp = '0;
-  bit address_taken = 1'b0;
-  bit data_taken = 1'b0;
-  int address_edge = 0;
-
-  function automatic void drive_axil(int t);
-    axil_rst_n = t > RESET_EDGES;
-    s_axil_awvalid = access_open && access_write && !address_taken;
-    s_axil_awaddr = s_axil_awvalid ? access_address : '0;
-    s_axil_wvalid = access_open && access_write && !data_taken;
-    s_axil_wdata = s_axil_wvalid ? access_data : '0;
-    s_axil_wstrb = 4'hf;
-    s_axil_bready = access_open && access_write;
-    s_axil_arvalid = access_open && !access_write && !address_taken;
-    s_axil_araddr = s_axil_arvalid ? access_address : '0;
-    s_axil_rready = access_open && !access_write;
-
-    // Take the handshakes of edge t
-    if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_arvalid && s_axil_arready === 1'b1)) begin
-      address_taken = 1'b1;
-      address_edge = t;
-    end
-    if (s_axil_wvalid && s_axil_wready === 1'b1) data_taken = 1'b1;
-    if (s_axil_bready && s_axil_bvalid === 1'b1) begin
-      access_resp = s_axil_bresp;
-      access_open = 1'b0;
-    end
-    if (s_axil_rready && s_axil_rvalid === 1'b1) begin
-      access_resp = s_axil_rresp;
-      access_rdata = s_axil_rdata;
-      access_open = 1'b0;
-    end
-  endfunction
-
   // Prepare edge t at the falling edge before it
   always @(negedge clk) begin
     int t;
@@ -321,39 +170,18 @@ module tall_frames_tb;
     end
     drive_stream(t);
     check_stream(t);
-    if (t % 2 == 1) drive_axil(t);
+    if (t % 2 == 1) drive_access(t, '0, '0, 4'hf, '0);
   end
 
   // Sequencer tasks
   // These run on rising edges, so nothing they set races the falling-edge driver.
-  task automatic wait_edge(int edge_number);
-    while (edge_count < edge_number) @(posedge clk);
-  endtask
-
-  task automatic access(bit write, logic [11:0] address, logic [31:0] data);
-    int limit;
-    access_write = write;
-    access_address = address;
-    access_data = data;
-    address_taken = 1'b0;
-    data_taken = 1'b0;
-    access_open = 1'b1;
-    limit = edge_count + ACCESS_TIMEOUT;
-    while (access_open && edge_count < limit) @(posedge clk);
-    if (access_open) begin
-      access_open = 1'b0;
-      bench_error($sformatf("%s of %03h got no response", write ? "write" : "read", address));
-      access_resp = 2'bxx;
-    end
-  endtask
-
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
-    access(1'b1, address, data);
+    access_from(1'b1, address, data, 4'hf, 0, 0, 0);
     if (access_resp !== OKAY) bench_error($sformatf("write of %08h to %03h: BRESP %b", data, address, access_resp));
   endtask
 
   task automatic reg_expect(logic [11:0] address, logic [31:0] want);
-    access(1'b0, address, '0);
+    access_from(1'b0, address, '0, 4'hf, 0, 0, 0);
     if (access_resp !== OKAY || access_rdata !== want)
       bench_error($sformatf("read of %03h: %08h with RRESP %b, want %08h", address, access_rdata, access_resp, want));
   endtask

@@ -19,7 +19,7 @@ $(TALL_DATA)/done: $(TALL_DATA)/inputs.stamp
 	touch $@
 
 $(TALL_DIR)/inputs.stamp: FORCE
-	@scripts/stamp $@ $(TALL_SOURCES) tools/tools.mk tests/tall_frames.mk
+	@scripts/stamp $@ $(TALL_SOURCES) $(wildcard tb/*.svh) tools/tools.mk tests/tall_frames.mk
 
 # Run each in turn, and pass only on exit 0 with BENCH PASS as the last line
 $(TALL_DIR)/passed: $(TALL_DIR)/inputs.stamp $(TALL_DATA)/done
