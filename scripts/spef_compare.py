@@ -109,8 +109,8 @@ def compare(args):
 
     # Net by net
     labels = (args.first_label, args.second_label)
-    print(f"{'driver pin':58} {'net':10} {'C fF':>15} {'R ohm':>15} {'delay ps':>17} {'difference':>10}")
-    print(f"{'':58} {'':10} {labels[0][:7]:>7} {labels[1][:7]:>7} {labels[0][:7]:>7} {labels[1][:7]:>7} "
+    print(f"{'driver pin':58} {'net':10} {'C fF':>17} {'R ohm':>17} {'delay ps':>17} {'difference':>10}")
+    print(f"{'':58} {'':10} {labels[0][:8]:>8} {labels[1][:8]:>8} {labels[0][:8]:>8} {labels[1][:8]:>8} "
           f"{labels[0][:8]:>8} {labels[1][:8]:>8} {'ps':>10}")
     totals = [0.0, 0.0]
     for one, two in zip(first["drive"], second["drive"]):
@@ -119,8 +119,8 @@ def compare(args):
         resistance = (first_nets[net]["resistance"], second_nets[net]["resistance"])
         totals[0] += one[4]
         totals[1] += two[4]
-        print(f"{one[0][-58:]:58} {net:10} {capacitance[0]:7.3f} {capacitance[1]:7.3f} {resistance[0]:7.1f} "
-              f"{resistance[1]:7.1f} {one[4]:8.2f} {two[4]:8.2f} {one[4] - two[4]:+10.2f}")
+        print(f"{one[0][-58:]:58} {net:10} {capacitance[0]:8.3f} {capacitance[1]:8.3f} {resistance[0]:8.1f} "
+              f"{resistance[1]:8.1f} {one[4]:8.2f} {two[4]:8.2f} {one[4] - two[4]:+10.2f}")
 
     # Path totals
     rows = [
