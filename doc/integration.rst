@@ -10,7 +10,7 @@ the SoC must provide at them, and the figures that the block was signed off
 with. The port behaviour is in the interface description (Callanderine-LTM
 interface).
 
-Every figure on this page comes from the whole sign-off run of release 1.0 on commit 98d5c35 (run record: Release 1.0) unless another run is named.
+Every figure on this page comes from the whole sign-off run of release 1.0.1 on commit cfd768b (run record: Release 1.0.1) unless another run is named. Its layout and sign-off figures equal those of release 1.0.
 
 Hand-off set
 ------------
@@ -62,10 +62,11 @@ capture clock               198.91 ps  199.62 ps   -0.71 ps
 slack                       25.70 ps   31.08 ps    -5.38 ps
 ==========================  =========  ==========  ==========
 
-The difference is in the capacitance. Every net of the path has 5 to 69% more
-wire capacitance in the set's SPEF (the first, ``r1_slope[2]``'s fanout of 15,
-1.58 fF against 1.26 fF), also nets that couple to no neighbour, while the
-resistances agree within 3% with the same resistor count on every net. The via
+The difference is in the capacitance. Nineteen of the 20 nets have 4 to 69%
+more wire capacitance in the set's SPEF (the first, ``r1_slope[2]``'s fanout
+of 15, 1.58 fF against 1.26 fF), also the one net that couples to no
+neighbour, and the twentieth is equal. Every net has the same resistors in
+both, and the set's resistances are 2 to 8% lower. The via
 resistance, which the two extractions set differently, makes the set's
 resistance the lower one, so it is not the cause. The set's SPEF therefore
 reads the data paths slower than the sign-off, by 5.4 ps of setup slack at SS.

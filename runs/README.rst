@@ -15,6 +15,7 @@ record                                   stage reached       WNS      TNS      h
 ``first_full_pass.rst``                  whole sign-off      +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
 ``tall_frames.rst``                      RTL simulation      \-       \-       \-     \-           \-   \-
 ``release_1_0.rst``                      release             +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
+``release_1_0_1.rst``                    release             +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The WNS of synthesis is its own estimate of the layout. Hold is not timed
