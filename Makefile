@@ -8,28 +8,79 @@ SHELL := /bin/bash
 
 all: synth
 
+# Speed grade
+# Without GRADE the released 1.0625 GHz grade is built from the project's root
+# into build/. GRADE=1188 builds the 1.1875 GHz grade from the design file,
+# functional constraints and views in grade_1188/ into build/grade_1188. Every
+# grade shares the shift constraints, which do not depend on the clock period.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN := design.json
+BUILD := build
+FUNC_SDC := constraints/func.sdc
+SIGNOFF_CONFIG := signoff/callanderine_ltm.toml
+COMMITTED_VIEWS := views
+README_PICTURES := doc
+DESIGN_FIELD := python3 scripts/design_field.py
+RTL_ORDER := python3 scripts/rtl_order.py
+else
+GRADE_DIR := grade_$(GRADE)
+DESIGN := $(GRADE_DIR)/design.json
+BUILD := build/$(GRADE_DIR)
+FUNC_SDC := $(GRADE_DIR)/constraints/func.sdc
+SIGNOFF_CONFIG := signoff/callanderine_ltm_$(GRADE).toml
+COMMITTED_VIEWS := $(GRADE_DIR)/views
+README_PICTURES := $(BUILD)/layout
+DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
+RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN)
+$(if $(wildcard $(DESIGN)),,$(error GRADE=$(GRADE) has no design file $(DESIGN)))
+endif
+SHIFT_SDC := constraints/shift.sdc
+
 # Design description
-DESIGN_TOP := $(shell python3 scripts/design_field.py top)
+DESIGN_TOP := $(shell $(DESIGN_FIELD) top)
 TOP := $(DESIGN_TOP)
-DESIGN_FILES := $(shell python3 scripts/design_field.py files)
-CLOCKS := $(shell python3 scripts/design_field.py clocks)
-MACROS := $(shell python3 scripts/design_field.py macros)
+DESIGN_FILES := $(shell $(DESIGN_FIELD) files)
+CLOCKS := $(shell $(DESIGN_FIELD) clocks)
+MACROS := $(shell $(DESIGN_FIELD) macros)
+$(if $(DESIGN_TOP),,$(error no top module read from $(DESIGN)))
+
+# RTL for patched runs
+# The patches of the fault and mutant runs name rtl/ paths. Another grade's
+# runs therefore patch a copy of rtl/ with the grade's own units laid over the
+# released files of the same name.
+ifeq ($(GRADE),)
+PATCH_RTL := rtl
+PATCH_FILES := $(DESIGN_FILES)
+else
+PATCH_RTL := $(BUILD)/rtl
+PATCH_FILES := $(patsubst $(GRADE_DIR)/rtl/%,rtl/%,$(DESIGN_FILES))
+endif
+
+.PHONY: patch-rtl
+patch-rtl:
+ifneq ($(GRADE),)
+	@rm -rf $(PATCH_RTL) && mkdir -p $(PATCH_RTL)
+	cp -r rtl/. $(filter-out rtl/%,$(DESIGN_FILES)) $(PATCH_RTL)/
+endif
 
 # Kit and sign-off
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/callanderine_ltm.toml
-FUNC_SDC := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 export FLOW_HOME
+
+# The sign-off writes into build/signoff under its configuration's name,
+# whatever the grade.
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 include tools/tools.mk
 
 # Liberty
 # Synthesis takes the slow LVT cells, and the macros last because the first
-# library sets the units. Packed libraries are unpacked into build/lib.
+# library sets the units. Packed libraries are unpacked into build/lib, which
+# every grade shares.
 CELL_LIBERTY := $(patsubst $(LIB_DIR)/%.gz,build/lib/%,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib.gz)) \
   $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib)
 LIBERTY := $(CELL_LIBERTY) $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
@@ -40,15 +91,17 @@ build/lib/%.lib: $(LIB_DIR)/%.lib.gz
 
 # RTL list
 design-files:
-	python3 scripts/rtl_order.py
+	$(RTL_ORDER)
 
 # Test cases
-cases: build/cases/done
+CASES_DIR := $(BUILD)/cases
 
-build/cases/inputs.stamp: FORCE
+cases: $(CASES_DIR)/done
+
+$(CASES_DIR)/inputs.stamp: FORCE
 	@scripts/stamp $@ model
 
-build/cases/done: build/cases/inputs.stamp
+$(CASES_DIR)/done: $(CASES_DIR)/inputs.stamp
 	python3 model/make_cases.py
 	touch $@
 
@@ -60,21 +113,21 @@ model-test:
 	@for test in $(MODEL_TESTS); do echo "model-test: $$test"; python3 $$test; done
 
 # Bench on the simulator
-BENCH_DIR := build/bench
-BENCH_TOP := $(shell python3 scripts/design_field.py bench.top)
-BENCH_TIMESCALE := $(shell python3 scripts/design_field.py bench.timescale)
-BENCH_SOURCES := $(DESIGN_FILES) $(wildcard tb/models/*.v) $(shell python3 scripts/design_field.py bench.files)
-PERIOD_NS := $(shell python3 scripts/design_field.py period_ns)
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := $(shell $(DESIGN_FIELD) bench.top)
+BENCH_TIMESCALE := $(shell $(DESIGN_FIELD) bench.timescale)
+BENCH_SOURCES := $(DESIGN_FILES) $(wildcard tb/models/*.v) $(shell $(DESIGN_FIELD) bench.files)
+PERIOD_NS := $(shell $(DESIGN_FIELD) period_ns)
 
 bench: $(BENCH_DIR)/passed
 
 $(BENCH_DIR)/inputs.stamp: FORCE
-	@scripts/stamp $@ design.json $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/cases tools/tools.mk
+	@scripts/stamp $@ $(DESIGN) $(BENCH_SOURCES) $(wildcard tb/*.svh) tests/cases tools/tools.mk
 
 # Run once for each plusargs entry, as sign-off does, and pass only on BENCH PASS.
 $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.stamp
 	@rm -f $@
-	@python3 scripts/design_field.py bench.plusargs | while read -r plusargs; do \
+	@$(DESIGN_FIELD) bench.plusargs | while read -r plusargs; do \
 	  name=$$(echo $$plusargs | sed -e 's/^+//' -e 's/ +/,/g'); \
 	  log=$(BENCH_DIR)/$$name.log; \
 	  status=0; $(SIMULATE) $(BENCH_SOURCES) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 || status=$$?; \
@@ -86,9 +139,9 @@ $(BENCH_DIR)/passed: $(BENCH_DIR)/inputs.stamp
 	@touch $@
 
 # Synthesis
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_RESETS := $(if $(filter $(DESIGN_TOP),$(TOP)),$(shell python3 scripts/design_field.py resets))
+SYNTH_RESETS := $(if $(filter $(DESIGN_TOP),$(TOP)),$(shell $(DESIGN_FIELD) resets))
 
 # Pin the thread count, as the layout does, so that every machine runs the same
 # job. Runs at 4, 8 and 15 threads gave the same netlist byte for byte.
@@ -99,10 +152,10 @@ synth: $(SYNTH_NETLIST)
 SYNTH_MARGIN_SDC := constraints/synth_margin.sdc
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@scripts/stamp $@ design.json $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_MARGIN_SDC) tools/synth.tcl tools/tools.mk
+	@scripts/stamp $@ $(DESIGN) $(DESIGN_FILES) $(FUNC_SDC) $(SYNTH_MARGIN_SDC) tools/synth.tcl tools/tools.mk
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
-	@grep -qsw "module $(TOP)" $(DESIGN_FILES) || { echo "synth: no module $(TOP) in the RTL files of design.json"; exit 1; }
+	@grep -qsw "module $(TOP)" $(DESIGN_FILES) || { echo "synth: no module $(TOP) in the RTL files of $(DESIGN)"; exit 1; }
 	$(synthesize)
 
 # Layout stages
@@ -119,7 +172,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 # Equivalence
 # The last netlist of the flow is proved, or the synthesized one while no
 # placement exists.
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WORK := $(EQUIV_DIR)/work
 EQUIV_NETLIST := $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 SCAN_OUTPUTS := scan_out
@@ -141,8 +194,16 @@ EARLY_INPUT := $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# Judge coverage and mutants in the released grade's CI alone. Another grade's
+# CI runs the bench on its own RTL, and its whole sign-off judges the rest.
+ifeq ($(GRADE),)
+SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
+else
+SIGNOFF_CI_CHECKS := lock,design,bench
+endif
+
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
 # The whole run builds the layout to GDS and the hand-off set, whose views
 # the sign-off holds to the committed ones, then runs the sign-off and the
@@ -160,11 +221,17 @@ signoff: $(FINAL_GDS) handoff
 	echo "signoff: the sign-off and every project check passed"
 
 # Continuous integration
+# The released grade's steps run first, then each other grade's steps in make
+# calls of that grade.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
+CI_GRADES := 1188
+CI_GRADE_STEPS := design-files signoff-ci synth place early
 
 ci:
+	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
 	@passed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))); do \
+	  step=$${step/:/ }; \
 	  echo "ci: $$step"; \
 	  start=$$SECONDS; \
 	  if ! $(MAKE) --no-print-directory $$step; then \

@@ -2,13 +2,13 @@
 
 .PHONY: handoff handoff-check release-views
 
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff_work
-HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_TITLE := Written by make handoff
+HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE)) handoff
 STA ?= sta
 
 # Every session reads the final database with at most four threads
@@ -101,27 +101,35 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_WORK)/lib/$(TOP)_%.lib scripts/handoff_st
 
 # Mode constraints
 # Each mode's file is written from a session that loads all three corners, so
-# that one reference pin serves them all.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_SESSION_INPUTS) flow/handoff_sdc.tcl flow/reports.tcl
+# that one reference pin serves them all. A grade has its own functional
+# constraints and shares the shift ones.
+HANDOFF_MODE_SDC_func := $(FUNC_SDC)
+HANDOFF_MODE_SDC_shift := $(SHIFT_SDC)
+
+$(HANDOFF_DIR)/$(TOP)_func.sdc: $(HANDOFF_MODE_SDC_func)
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(HANDOFF_MODE_SDC_shift)
+
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_SESSION_INPUTS) flow/handoff_sdc.tcl flow/reports.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	env $(HANDOFF_ENV) VIEW_CORNER="$(HANDOFF_CORNERS)" HANDOFF_MODE=$* HANDOFF_MODE_SDC=$< HANDOFF_SDC=$@ \
+	env $(HANDOFF_ENV) VIEW_CORNER="$(HANDOFF_CORNERS)" HANDOFF_MODE=$* HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$*) HANDOFF_SDC=$@ \
 	  $(ROUTER) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log
 
 # Released views
-# Copy the set's abstract, timing views and constraints into views/ for a commit.
+# Copy the set's abstract, timing views and constraints into the grade's
+# committed views folder (views/ for the released grade) for a commit.
 RELEASED_VIEWS := $(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 
 release-views: $(HANDOFF_DIR)/MANIFEST.txt
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(addprefix $(HANDOFF_DIR)/,$(RELEASED_VIEWS)) $(COMMITTED_VIEWS)/
 
 # Checks of the set
 # Flat timing of the set reproduces the sign-off's slack at SS and FF, and
 # each corner's model reproduces the flat timing of every budgeted port in both
 # modes. The sign-off does not time TT, so flat timing there serves only as the
 # TT model's reference.
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_SIGNOFF_TOLERANCE_PCT := 2
 HANDOFF_MODEL_TOLERANCE_PS := 5
 HANDOFF_SIGNOFF_CORNERS := ss ff

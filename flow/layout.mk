@@ -1,6 +1,6 @@
 # Layout stages
 
-LAYOUT_DIR := build/layout
+LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_THREADS := 8
 OUTLINE := flow/outline.tcl
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
@@ -17,22 +17,39 @@ LAYOUT_ENV := NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) OUTLINE=$(OUTLINE) \
   LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS)
 LAYOUT_COMMON := flow/platform.tcl flow/layout_views.tcl flow/macros.tcl flow/checks.tcl flow/layout.mk
 
+# Another grade keeps the released pins
+# Its stages that would place pins run a script of its own, which puts each
+# pin on its rectangle in the released abstract and then runs the released
+# stage.
+ifneq ($(GRADE),)
+RELEASED_LEF := views/$(TOP).lef
+LAYOUT_ENV += RELEASED_LEF=$(RELEASED_LEF)
+LAYOUT_COMMON += $(wildcard $(GRADE_DIR)/flow/*.tcl) $(RELEASED_LEF)
+endif
+stage_script = $(or $(if $(GRADE),$(wildcard $(GRADE_DIR)/flow/$(1).tcl)),flow/$(1).tcl)
+
 # Run one stage script, keeping its log
 define layout_stage
 @mkdir -p $(LAYOUT_DIR)
 @echo "layout: $(1)"
-start=$$SECONDS; env $(LAYOUT_ENV) $(ROUTER) flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log; \
+start=$$SECONDS; env $(LAYOUT_ENV) $(ROUTER) $(call stage_script,$(1)) 2>&1 | tee $(LAYOUT_DIR)/$(1).log; \
   echo "layout: $(1) done in $$((SECONDS - start)) s"
 endef
 
 # Outline
 # The outline is derived once from the netlist and committed at RTL freeze. Run
-# 'make outline' to derive it again before then.
+# 'make outline' to derive it again before then. Another grade keeps the
+# released outline, so 'make outline' refuses to run with GRADE set.
 $(OUTLINE): | $(SYNTH_NETLIST)
 	$(call layout_stage,size_outline)
 
+ifeq ($(GRADE),)
 outline: $(SYNTH_NETLIST)
 	$(call layout_stage,size_outline)
+else
+outline:
+	@echo "outline: GRADE=$(GRADE) keeps the released $(OUTLINE), derive it without GRADE"; exit 1
+endif
 
 # Stages
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -112,9 +129,9 @@ $(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_TECH)
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LAYOUT_DIR)/gds.log
 
 # Layout picture for the README
-layout-picture: doc/layout.png
+layout-picture: $(README_PICTURES)/layout.png
 
-doc/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
+$(README_PICTURES)/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ $(OPENROAD) -exit flow/layout_picture.tcl
 
 # Window register wires
@@ -137,7 +154,7 @@ window-wires: $(FINAL_DEF) scripts/window_wires.tcl scripts/window_wires_bad.tcl
 # Each corner's timing view is written in a session of its own, from the
 # constraints without set_driving_cell, whose cell the writer would count into
 # every arc.
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEW_SDC := $(VIEWS_DIR)/view_constraints.sdc
 VIEW_ENV := $(LAYOUT_ENV) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC)
 

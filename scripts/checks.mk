@@ -2,8 +2,8 @@
 
 .PHONY: checks xcheck slvt scan-shift scan-shift-netlist
 
-CHECKS_DIR := build/checks
-CHECKS_LAYOUT_DIR := $(or $(LAYOUT_DIR),build/layout)
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_LAYOUT_DIR := $(or $(LAYOUT_DIR),$(BUILD)/layout)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Pass a bench log only on exit 0, no BENCH FAIL and BENCH PASS as the last line
@@ -46,9 +46,18 @@ checks:
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_RESETS := both core axil
 
+# Run the bench at the grade's period
+# The bench's own default is the released period, so the released grade leaves
+# it out.
+ifeq ($(GRADE),)
+XCHECK_PLUSARGS = +resets=$$resets
+else
+XCHECK_PLUSARGS = +resets=$$resets +period_ns=$(PERIOD_NS)
+endif
+
 xcheck: $(CELL_MODELS)
 	@grep -qsw "module $(DESIGN_TOP)" $(DESIGN_FILES) || \
-	  { echo "xcheck: FAIL no module $(DESIGN_TOP) in the RTL files of design.json"; exit 1; }
+	  { echo "xcheck: FAIL no module $(DESIGN_TOP) in the RTL files of $(DESIGN)"; exit 1; }
 	@$(CHECKS_MAKE) $(SYNTH_NETLIST)
 	@mkdir -p $(XCHECK_DIR)
 	@failed=0; \
@@ -62,7 +71,7 @@ xcheck: $(CELL_MODELS)
 	    log=$(XCHECK_DIR)/$$view-$$resets.log; \
 	    echo "xcheck: $$view, resets=$$resets"; \
 	    status=0; \
-	    $(call check_simulate,xcheck_tb) $$options tb/xcheck_tb.sv $$files +resets=$$resets > $$log 2>&1 || status=$$?; \
+	    $(call check_simulate,xcheck_tb) $$options tb/xcheck_tb.sv $$files $(XCHECK_PLUSARGS) > $$log 2>&1 || status=$$?; \
 	    if $(bench_passed); then \
 	      echo "xcheck: $$view, resets=$$resets passed: $$(grep -o '[0-9]* cycles, [0-9]* failures' $$log)"; \
 	    else \
@@ -130,8 +139,16 @@ scan-shift-netlist: $(CELL_MODELS)
 
 # Timing excerpt for the run record
 # Reads the final database with the sign-off's parasitics of the same layout.
-EXCERPT_DIR := build/excerpt
-SIGNOFF_OUT ?= build/signoff/$(TOP)
+EXCERPT_DIR := $(BUILD)/excerpt
+
+# Name each mode's constraints in the loop below
+# The released grade keeps both modes in constraints/. Another grade has its
+# own functional constraints and shares the shift ones.
+ifeq ($(FUNC_SDC),constraints/func.sdc)
+EXCERPT_MODE_SDC = constraints/$$mode.sdc
+else
+EXCERPT_MODE_SDC = $$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC))
+endif
 
 .PHONY: timing-excerpt
 
@@ -140,7 +157,7 @@ timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl
 	@for mode in func shift; do \
 	  echo "timing-excerpt: $$mode"; \
 	  env LAYOUT_DIR=$(CHECKS_LAYOUT_DIR) LAYOUT_THREADS=4 EXCERPT_PARASITICS=$(SIGNOFF_OUT)/parasitics \
-	    EXCERPT_SDC=constraints/$$mode.sdc EXCERPT_MODE=$$mode $(ROUTER) scripts/timing_excerpt.tcl \
+	    EXCERPT_SDC=$(EXCERPT_MODE_SDC) EXCERPT_MODE=$$mode $(ROUTER) scripts/timing_excerpt.tcl \
 	    > $(EXCERPT_DIR)/$$mode.log 2>&1 || { tail -5 $(EXCERPT_DIR)/$$mode.log; exit 1; }; \
 	  grep -q '^excerpt: done' $(EXCERPT_DIR)/$$mode.log || { echo "timing-excerpt: $$mode did not finish"; exit 1; }; \
 	  grep -A5 '^excerpt: ' $(EXCERPT_DIR)/$$mode.log | grep -v '^--' | grep -v 'excerpt: done' > $(EXCERPT_DIR)/$$mode.txt; \

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # Design description fields
 
+import argparse
 import json
-import sys
 
 FIELDS = {
     "top": lambda d: [d["top"]],
@@ -19,14 +19,16 @@ FIELDS = {
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in FIELDS:
-        sys.exit(f"usage: design_field.py {{{'|'.join(FIELDS)}}}")
-    with open("design.json") as handle:
+    parser = argparse.ArgumentParser(description="Print one field of a design file.")
+    parser.add_argument("--design", default="design.json", help="design file (default design.json)")
+    parser.add_argument("field", choices=FIELDS)
+    args = parser.parse_args()
+    with open(args.design) as handle:
         design = json.load(handle)
 
     # Print plusargs one run a line, other lists on one line
-    values = FIELDS[sys.argv[1]](design)
-    separator = "\n" if sys.argv[1] == "bench.plusargs" else " "
+    values = FIELDS[args.field](design)
+    separator = "\n" if args.field == "bench.plusargs" else " "
     print(separator.join(values))
 
 

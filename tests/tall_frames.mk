@@ -2,7 +2,7 @@
 
 .PHONY: tall-frames
 
-TALL_DIR := build/tall
+TALL_DIR := $(BUILD)/tall
 TALL_DATA := $(TALL_DIR)/data
 TALL_RUNS := max_height back_to_back
 TALL_TOP := tall_frames_tb
