@@ -286,6 +286,26 @@ handoff-check:
 	@echo "handoff check: the set"
 	$(HANDOFF_COMPARE) --flat $(HANDOFF_FLAT) --flat-reference $(HANDOFF_FLAT_REFERENCE) --model $(HANDOFF_MODEL)
 
+# Swap with the released grade
+# Another grade's abstract must equal the released one in size and in every
+# pin, so that the SoC can take either, and a copy with one pin moved by
+# 0.1 um must fail.
+ifneq ($(GRADE),)
+HANDOFF_SWAP_CHECK := python3 scripts/lef_swap_check.py --released views/$(TOP).lef
+
+.PHONY: handoff-swap-check
+handoff-check: handoff-swap-check
+
+handoff-swap-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_LEF_BAD)/made views/$(TOP).lef scripts/lef_swap_check.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@echo "handoff swap check: a pin moved by 0.1 um"
+	@status=0; $(HANDOFF_SWAP_CHECK) --grade $(HANDOFF_LEF_BAD)/rect_tenth.lef > $(HANDOFF_CHECK_DIR)/swap_moved.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(HANDOFF_CHECK_DIR)/swap_moved.log; echo "handoff swap check: FAIL the moved pin ended with $$status, not 1"; exit 1; fi
+	@grep -F 'FAIL pin m_axis_tdata[5] shapes' $(HANDOFF_CHECK_DIR)/swap_moved.log
+	@echo "handoff swap check: the grade's abstract"
+	set -o pipefail; $(HANDOFF_SWAP_CHECK) --grade $< 2>&1 | tee $(HANDOFF_CHECK_DIR)/swap.log
+endif
+
 # Extractions of the set and of the sign-off
 # The worst slow-corner path of the set's own extraction is timed again through
 # the same pins with the sign-off's, and the two are compared net by net.

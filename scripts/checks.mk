@@ -163,3 +163,22 @@ timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl
 	  grep -A5 '^excerpt: ' $(EXCERPT_DIR)/$$mode.log | grep -v '^--' | grep -v 'excerpt: done' > $(EXCERPT_DIR)/$$mode.txt; \
 	done
 	@echo "timing-excerpt: written to $(EXCERPT_DIR)"
+
+# Released layout at the 1.1875 GHz grade's clocks
+# Times the released grade's final layout with the sign-off's parasitics of it
+# and the grade's functional constraints, and sorts every endpoint below 50 ps
+# of setup slack into classes by start and end register.
+GRADE_PATHS_DIR := $(BUILD)/grade_paths
+GRADE_PATHS_SDC := grade_1188/constraints/func.sdc
+
+.PHONY: grade-paths
+
+grade-paths: $(CHECKS_LAYOUT_DIR)/8_final.odb $(GRADE_PATHS_SDC) scripts/grade_paths.tcl
+	@test -z "$(GRADE)" || { echo "grade-paths: times the released layout, so give it no GRADE"; exit 1; }
+	@test -f $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "grade-paths: no sign-off parasitics in $(SIGNOFF_OUT)"; exit 1; }
+	@mkdir -p $(GRADE_PATHS_DIR)
+	env LAYOUT_DIR=$(CHECKS_LAYOUT_DIR) LAYOUT_THREADS=4 PATHS_DB=$< PATHS_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  PATHS_SDC=$(GRADE_PATHS_SDC) PATHS_MARGIN=50 $(ROUTER) scripts/grade_paths.tcl > $(GRADE_PATHS_DIR)/paths.log 2>&1 \
+	  || { tail -n 5 $(GRADE_PATHS_DIR)/paths.log; exit 1; }
+	@grep -q '^paths: done' $(GRADE_PATHS_DIR)/paths.log || { echo "grade-paths: the timing run did not finish"; exit 1; }
+	@grep '^paths:' $(GRADE_PATHS_DIR)/paths.log | grep -v '^paths: done' | tee $(GRADE_PATHS_DIR)/paths.txt
