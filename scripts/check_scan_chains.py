@@ -152,9 +152,9 @@ def trace_chains(instances, aliases):
     for name in scan_flops:
         net = instances[name][1].get("SE")
         inversions = 0
-        for _ in range(16):
-            if net not in drivers:
-                break
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
             net, inverted = drivers[net]
             inversions += inverted
         if net != "scan_en" or inversions % 2:

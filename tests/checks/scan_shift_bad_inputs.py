@@ -59,6 +59,8 @@ def main():
          set_pin(text, cut, "SI", "scan_cut_open"), "chain 5 ends after"),
         ("stopped_clock", "CLK of %s tied low" % stopped,
          set_pin(text, stopped, "CLK", "1'b0"), "bits wrong"),
+        ("tied_scan_enable", "SE of %s tied low" % stopped,
+         set_pin(text, stopped, "SE", "1'b0"), "whose SE does not follow scan_en"),
     ]
 
     os.makedirs(args.work, exist_ok=True)
