@@ -194,6 +194,13 @@ HANDOFF_COMPARE := python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT
 HANDOFF_BAD_SDC := $(HANDOFF_BAD_DIR)/sdc
 HANDOFF_BAD_MODEL_CASES := func:ss:pixel_out:setup:m_axis_tdata[5] shift:tt:scan_in:setup:scan_in[3] \
   func:ff:reset_in:setup:rst_n
+
+# The 1.1875 GHz grade's scan_in[3] path is shorter, so its scaled tables move
+# setup by only 3.3 ps, inside the tolerance, and hold by 15.5 ps. The check
+# must name the pin there on hold.
+ifneq ($(GRADE),)
+HANDOFF_BAD_MODEL_CASES := $(subst shift:tt:scan_in:setup:,shift:tt:scan_in:hold:,$(HANDOFF_BAD_MODEL_CASES))
+endif
 bad_field = $(word $(2),$(subst :, ,$(1)))
 HANDOFF_BAD_MODELS := $(foreach case,$(HANDOFF_BAD_MODEL_CASES),\
   $(HANDOFF_BAD_DIR)/model_$(call bad_field,$(case),1)_$(call bad_field,$(case),2).tsv)
