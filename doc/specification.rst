@@ -391,6 +391,20 @@ patch under ``eco/`` that make applies to a copy of the sources. Each ECO has a
 sign-off configuration of its own with the same limits, a ``[frozen]`` table
 that names what the ECO must leave unchanged, and targets of its own.
 
+A speed grade is the same block signed off at faster clocks beside the
+released one, with the same function, pins, outline and latency, so that the
+SoC can take either. It has a folder of its own (``grade_1188`` for the
+1.1875 GHz grade) holding its design file, functional constraints, the units
+that change and its committed views, and a sign-off configuration of its own
+that includes its limits. A changed unit is a copy under the released module
+name in the grade's ``rtl`` folder, and the grade's design file names it in
+place of the released file. The released files are never edited for a grade,
+and a unit that does not change is not copied. The grade is built by the
+released layout scripts from its own netlist, except that the stages that
+would choose pin places put each pin on its rectangle in the released
+abstract, and its abstract must equal the released one in size and in every
+pin. Every grade keeps its own rows in the run record of sign-off figures.
+
 Implementation limits
 ---------------------
 
