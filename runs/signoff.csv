@@ -13,3 +13,17 @@ callanderine_ltm,setup_slack_ns,0.031083
 callanderine_ltm,synth_cells,39732
 callanderine_ltm,timed_endpoints,38630
 callanderine_ltm,wire_length_um,362393
+callanderine_ltm_1188,bench_cycles_per_kpixel,2000
+callanderine_ltm_1188,bench_latency_cycles,29731
+callanderine_ltm_1188,cell_area_um2,7947.4
+callanderine_ltm_1188,core_area_um2,41052.7
+callanderine_ltm_1188,die_area_um2,42037.1
+callanderine_ltm_1188,excepted_endpoints,0
+callanderine_ltm_1188,exceptions,2
+callanderine_ltm_1188,hold_slack_ns,0.007453
+callanderine_ltm_1188,period_ns,0.842
+callanderine_ltm_1188,power_mw,74.3048
+callanderine_ltm_1188,setup_slack_ns,0.033972
+callanderine_ltm_1188,synth_cells,44923
+callanderine_ltm_1188,timed_endpoints,41154
+callanderine_ltm_1188,wire_length_um,378490
