@@ -104,3 +104,44 @@ Second review
      - The reset pins had no input delay, so a reset released near a clock edge could end one cycle late and drop the first frame.
      - Both resets are synchronous inputs of their clocks, with input delays in the func SDC and no false path; the integration notes state the requirement.
      - The constrained and sdc checks of sign-off; bench runs reset_core and reset_axil at exact edges.
+
+Speed grade review
+------------------
+
+The plan for the 1.1875 GHz grade was read against the requirements before
+its RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - high
+     - A target of the grade that is still missed would make the grade's release run impossible, since the release bars allow no open item.
+     - The grade is released only from a run that passes every check of its own configuration; a grade that missed would be carried as not signed off, with only that row pending.
+     - The release run of both configurations on one clean checkout (run record Release 1.1); the grade's sign-off passed with no pending row.
+   * - SG-2
+     - high
+     - The outline is fixed, and about 620 um2 of cells take the first grade's core from 53.0% to 54.5% at the floorplan.
+     - Logic was moved across the existing registers before any was added, and each change was synthesized against the core. The grade starts at 54.6%, 640 um2 above the first grade, and routes at 56.5%.
+     - Trial synthesis table in the run record 1.1875 GHz grade: release 1.0 at 842 ps and the grade's RTL; the floorplan check and the sign-off's size check on the first grade's outline.
+   * - SG-3
+     - high
+     - The level-1 memory has no free cycle modulo 4, so an added engine stage would move an O1 write onto the base read.
+     - No stage was added: the engine keeps E0 to C, every memory access keeps its cycle in Pipeline offsets, and the latency stays 29,731 cycles.
+     - The wrappers' one-access-a-cycle assertions and all nine bench runs on the grade's RTL at 0.842 ns; the latency goal of exactly 29,731 cycles in the grade's sign-off.
+   * - SG-4
+     - high
+     - The first grade's design file carries its periods, which set the bench's clock and the power workload, and a parameter or define in the shared RTL would reach the locked bench.
+     - The grade has its own design file at 0.842 and 1.684 ns and copies of the five changed units under their module names in grade_1188/rtl; the released files are not edited.
+     - The grade's power check (workload at 0.842 and 1.684 ns, as signed off); the first grade's final DEF checksum against release 1.0's in the release run.
+   * - SG-5
+     - medium
+     - Placed timing within 5% of the period is too loose for this grade, and the set's own extraction reads about 5 ps less setup than the sign-off's.
+     - The grade was placed until its slack was within 1.5% of the period, and it was closed with enough setup slack that the set's flat timing meets too.
+     - Placed slack of -1.5 ps (``make GRADE=1188 place``); ``make GRADE=1188 handoff-check``, where the set's flat setup at SS is +27.65 ps.

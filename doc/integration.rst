@@ -369,3 +369,55 @@ derate of 10% in the constraints. These figures therefore rest on it and are
 estimates: the timing of every path into and out of an SRAM at SS and FF, the
 SRAMs' share of the power, the IR drop, and the clock insertion delay to the
 SRAMs. The timing of the block's ports does not pass through an SRAM.
+
+The 1.1875 GHz grade
+--------------------
+
+The block has a second speed grade, signed off at 842 ps on ``clk`` and
+1,684 ps on ``axil_clk``. It is the same function with the same pins, outline
+and latency, so you can place either grade in the same slot of the floorplan
+and keep the next stage's matched delay. Its hand-off set is built by ``make
+GRADE=1188 handoff`` into ``build/grade_1188/handoff``, and its released LEF,
+Liberty and SDC are in grade_1188/views.
+
+These stay exactly as for the first grade:
+
+- the die of 183.384 x 229.230 um, and every pin's name, direction, layer and
+  rectangle (the grade's LEF is checked against the first grade's released
+  LEF, pin by pin)
+- the latency of 29,731 cycles and the pixel rate of one pixel every two
+  cycles, so the matched delay for chroma and metadata counts the same cycles
+- the pixel and AXI4-Lite budgets in ps (380 ps and 940 ps), the scan
+  chains and the scan budgets in shift mode
+- the supply pins, the grid and the feed points
+
+These differ:
+
+====================================  ==================  ==================
+quantity                              1.1875 GHz grade    1.0625 GHz grade
+====================================  ==================  ==================
+``clk`` period                        842 ps              941 ps
+``axil_clk`` period                   1,684 ps            1,882 ps
+``rst_n``, ``scan_in*``, ``scan_out*``  0 to 421 ps         0 to 470 ps
+budgets in ``func``
+``axil_rst_n`` budget in ``func``     0 to 842 ps         0 to 940 ps
+``clk`` insertion, SS / TT / FF       215 / 160 / 129 ps  216 / 162 / 131 ps
+``axil_clk`` insertion, SS / TT / FF  209 / 155 / 124 ps  212 / 157 / 126 ps
+power at TT on the workload           74.3 mW             64.9 mW
+SRAM allowances a macro               4.48 and 2.24 mW    4 and 2 mW
+static IR drop, VSS / VDD             1.96% / 1.40%       1.74% / 1.23%
+====================================  ==================  ==================
+
+The workload run takes 126.6 us at the grade's periods. Of the 74.3 mW,
+45.8 mW is in the SRAMs (23.41 mW from their views and 22.4 mW of the grade's
+allowances) and 28.5 mW in the standard cells, 5.6 mW of it in the clock
+trees. Feed the grade through the same bumps, since its drop was found with
+the same 20 VDD and 12 VSS points.
+
+Use the grade's own timing models, not the first grade's: the arcs of
+the ports have other values because the logic behind them was built again.
+Each model agrees with flat timing of the grade's set within 0.96 ps on
+every port in both modes. As for the first grade, the set's SPEF reads setup
+a little more pessimistically than the sign-off (6.3 ps at SS), and the
+grade keeps 27.65 ps of setup slack under it. Balance your clock tree to the
+grade's insertion delays above when you place this grade.
