@@ -402,3 +402,20 @@ lane tile                  14.68 x 13.00 um
 
 ``flow/outline.tcl`` holds the outline and is committed. The placement,
 routing and timing figures of each run are recorded in ``runs/``.
+
+The 1.1875 GHz grade
+--------------------
+
+The 1.1875 GHz grade is placed in this floorplan, with this outline, macro
+placement, grid and bit-slice placement, by the same scripts. Its netlist of
+44,923 cells and 9,911 flops fills 54.6% of the core at the floorplan. Its
+lanes have ten registers of 91 bits in all, so the columns take 14.09 of each
+tile's 14.68 um. The lane's difference is kept in sign and magnitude in one
+register (``r1_difference``) and the product's rounding carry goes into
+``r2_base``, so that no single-bit register takes a column of its own. The
+grade has no R2 center copy, because each lane adds the center from
+``r1_g_q`` in R2.
+
+Its pins are not placed by the pin placer. The grade's floorplan and place
+stages (grade_1188/flow) put each pin on its rectangle in the released LEF,
+because the grade must swap for the first grade in the SoC.
