@@ -76,6 +76,7 @@ export FLOW_HOME
 SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 include tools/tools.mk
+include tools/grade_engine.mk
 
 # Liberty
 # Synthesis takes the slow LVT cells, and the macros last because the first
@@ -168,6 +169,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 -include tests/tall_frames.mk
 -include tests/faults/faults.mk
 -include tests/mutants/mutants.mk
+-include tests/grade/engine.mk
 
 # Equivalence
 # The last netlist of the flow is proved, or the synthesized one while no
@@ -210,6 +212,11 @@ signoff-ci:
 # project's own checks, and fails if any of them fails.
 SIGNOFF_STEPS := checks window-wires tall-frames mutant-compare handoff-check timing-excerpt spef-compare
 
+# A grade also proves its remap engine equal to the released one
+ifneq ($(GRADE),)
+SIGNOFF_STEPS += engine-proof engine-compare
+endif
+
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed=" sign-off"; \
@@ -225,7 +232,7 @@ signoff: $(FINAL_GDS) handoff
 # calls of that grade.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
-CI_GRADE_STEPS := design-files signoff-ci synth place early
+CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
