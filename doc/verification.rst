@@ -560,6 +560,97 @@ shows only that its random stimulus did not tell them apart from the RTL.
 ``make bench``, CI or the sign-off's own mutant check, which still counts the
 six as survivors.
 
+The 1.1875 GHz grade
+--------------------
+
+The grade changes five units (section Changes after release of the
+specification) and keeps the bench, the cases and the models of the first
+grade. Its design file sets ``+period_ns`` to 0.842, and ``make GRADE=1188
+bench`` runs the nine runs of section Runs on the grade's RTL. All nine pass
+with the latency of 29,731 cycles, in the grade's sign-off run recorded with
+its figures in the run records (1.1875 GHz grade sign-off).
+
+Remap engine proof
+~~~~~~~~~~~~~~~~~~
+
+The grade moves logic of the remap engine across its registers, so the
+grade's engine holds values in its registers that the released engine never
+holds. ``make engine-proof`` proves, with SymbiYosys
+(``tests/grade/engine_proof.sby``), that the grade's engine gives the
+released engine's outputs at every edge. Both engines are copied into one
+folder with the module names prefixed ``released_`` and ``grade_``, and the
+proof runs in nine tasks:
+
+==================  ===========================================================
+task                proves
+==================  ===========================================================
+``lane_product``    the grade's carry-save product of a lane, with its offset
+                    and rounding carry, equals the released product (ABC's
+                    ``bmc3``, depth 1)
+``lane_stages``     the grade's lane equals the released lane, with the center
+                    read one register earlier, from any start state (depth 5)
+``blur_row0`` to 4  each row of the grade's blur tree equals the released row
+                    sum (depth 2)
+``blur_column``     the grade's column pass and carry-save outputs equal the
+                    released blur (depth 4)
+``engine``          the released engine against the grade's engine, in which
+                    the two proved stand-ins take the place of the grade's
+                    lanes and blur tree (depth 8, seven stages and one more)
+==================  ===========================================================
+
+Each task is a bounded check from a free start state, one edge deeper than the
+last relation it checks. The engine has no path from a register back to an
+earlier stage, so every output depends only on the inputs of the last seven
+edges, and a check of that depth from any state covers every state that a
+longer run reaches. A run on the RTL of commit 7c68746 took 112 seconds with
+four tasks at a time. Two seeded faults must each fail a task with a trace:
+the blur's rounding carry dropped in the coefficient unit (``coef_round``) and
+the product's rounding carry dropped from a lane's R2 base (``lane_round``).
+Both are caught.
+
+Engine comparison
+~~~~~~~~~~~~~~~~~
+
+``make engine-compare`` simulates the two engines side by side
+(``tests/grade/engine_compare_tb.sv``) and compares the valid, tag and
+coefficient outputs at every edge from edge 7. It first runs 24 directed jobs
+from ``tests/grade/rounding_jobs.py``, one for each lane but the center, in
+which the rounding carry of that lane's product changes the blur, and then
+100,000 random jobs over eight kinds of window (center, ends, mixes, all 0,
+all 4,095 and random) and six kinds of curve set. In a run on the RTL of
+commit 7c68746, every output was equal on all 111,322 compared edges, in 2
+seconds.
+
+Each patch in ``tests/grade/mutants`` must then fail the directed jobs.
+``default_28`` is the grade's sign-off mutant 28 (below): it is caught at
+edge 33, after 30 jobs.
+
+The equivalence checker gave no answer on the two engines, because it pairs
+registers and most of the grade's hold no value of the released engine. The
+attempt stays as ``make engine-equiv`` and is described with the tools.
+
+Mutants of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's draw on the grade's RTL caught 27 of 30 mutants and 18 of 20
+in control logic. Four survivors are the released design's survivors under
+other numbers: the level-2 SRAM read enable (9, the released 8), the
+frame-busy term of the G1 strobe (23), the level-1 write reset (91) and the
+coefficient valid (108), with the reasons of section Mutants. ``make
+GRADE=1188 mutant-compare`` runs the patches of ``tests/mutants`` on the
+grade's RTL, and all seven end as their ``Expect`` lines say.
+
+Survivor 28 is new: the rounding carry of lane 24's product held at 0. Lane
+24 is a corner of the window, with a weight of 1 in 256 in the blur, so an
+error of one step in its remapped value reaches a coefficient only when the
+blur's rounding tips. In a single run of the engine comparison with this
+mutant and 2,000,000 random jobs, lane 24's output differed in 2,314 jobs and
+the coefficient in 3. A single run of the whole-block comparison with a patch
+of this mutant agreed at every output edge over 24 seeds of eight frames,
+while the lane's R2 base differed at 14,334 edges. The bench is locked, so
+the directed jobs of ``make engine-compare`` answer this mutant instead, and
+the sign-off's own check still counts it as a survivor.
+
 Readings of the documents
 -------------------------
 
@@ -605,6 +696,12 @@ What is not checked
 - The six surviving mutants of section Mutants. No bench run fails on them,
   and ``make mutant-compare``, which compares them with the RTL under random
   stimulus in ``make signoff``, is evidence and not a proof.
+- The grade's engine proof is made of nine tasks. That the stand-ins of the
+  ``engine`` task may take the place of the grade's lanes and blur tree
+  follows from the other tasks, as argued in the comments of
+  ``tests/grade/engine_proof.sby``; no tool checks that composition.
+- The grade's mutant 28 survives the sign-off's check. Only the directed
+  jobs of ``make engine-compare`` catch it, not the bench.
 - The assertions run on the RTL only, because the gate-level runs carry none.
   The random-start runs and the seeded faults are not part of ``make bench``,
   CI or the sign-off.

@@ -171,4 +171,8 @@ the G1 strobe (23), the level-1 write reset (91) and the coefficient valid
 0. Lane 24 sits in a corner of the window, with a weight of 1 in 256 in the
 blur, so an error of one step in its remapped value reaches a coefficient
 only when the blur's rounding tips. The bench is locked, so no bench run was
-added for it.
+added for it. ``make engine-compare`` instead runs 24 directed jobs, one for
+each lane but the center, in which that lane's rounding carry changes the
+coefficient, and requires a patch of this mutant to fail them: it fails at
+edge 33, after 30 jobs. The sign-off's check still counts the mutant as a
+survivor.
