@@ -18,7 +18,7 @@ ENGINE_RELEASED_FILES := $(call engine_unit_files,design.json,$(ENGINE_UNITS))
 ENGINE_GRADE_FILES := $(call engine_unit_files,grade_1188/design.json,$(ENGINE_UNITS))
 ENGINE_TOP_FILE := $(call engine_unit_files,grade_1188/design.json,callanderine_ltm)
 ENGINE_COPIES := $(shell sed -n 's/^ *\.BROADCAST_COPIES *(\([0-9][0-9]*\)).*/\1/p' $(ENGINE_TOP_FILE))
-ENGINE_PROOF_FILES := $(addprefix tests/grade/,engine_proof.sby engine_miter.sv lane_miter.sv blur_miter.sv engine_abstract.v)
+ENGINE_PROOF_FILES := $(addprefix tests/grade/,engine_proof.sby engine_miter.sv engine_pair.svh lane_miter.sv blur_miter.sv engine_abstract.v)
 ENGINE_FAULTS := $(wildcard tests/grade/engine_faults/*.sed)
 ENGINE_PROOF_JOBS := 4
 
@@ -130,7 +130,7 @@ engine-compare: $(ENGINE_COMPARE_DIR)/passed
 
 $(ENGINE_COMPARE_DIR)/inputs.stamp: FORCE
 	@scripts/stamp $@ $(ENGINE_RELEASED_FILES) $(ENGINE_GRADE_FILES) $(ENGINE_TOP_FILE) \
-	  tests/grade/engine_compare_tb.sv tests/grade/engine.mk tests/grade/rounding_jobs.py $(ENGINE_MUTANTS) tools/tools.mk
+	  tests/grade/engine_compare_tb.sv tests/grade/engine_pair.svh tests/grade/engine.mk tests/grade/rounding_jobs.py $(ENGINE_MUTANTS) tools/tools.mk
 
 $(ENGINE_ROUNDING_JOBS): $(ENGINE_COMPARE_DIR)/inputs.stamp
 	@mkdir -p $(@D)

@@ -16,45 +16,7 @@ module engine_compare_tb #(
   reg [299:0]  job_window = 300'd0;
   reg [1279:0] curves = 1280'd0;
 
-  // Both engines on the same inputs
-  wire               released_valid;
-  wire [15:0]        released_tag;
-  wire signed [12:0] released_coef;
-  wire               grade_valid;
-  wire [15:0]        grade_tag;
-  wire signed [12:0] grade_coef;
-
-  released_remap_engine #(
-    .LANES            (25),
-    .TAG_WIDTH        (16),
-    .BROADCAST_COPIES (BROADCAST_COPIES)
-  ) released (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .job_valid  (job_valid),
-    .job_tag    (job_tag),
-    .job_window (job_window),
-    .curves     (curves),
-    .coef_valid (released_valid),
-    .coef_tag   (released_tag),
-    .coef       (released_coef)
-  );
-
-  grade_remap_engine #(
-    .LANES            (25),
-    .TAG_WIDTH        (16),
-    .BROADCAST_COPIES (BROADCAST_COPIES)
-  ) grade (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .job_valid  (job_valid),
-    .job_tag    (job_tag),
-    .job_window (job_window),
-    .curves     (curves),
-    .coef_valid (grade_valid),
-    .coef_tag   (grade_tag),
-    .coef       (grade_coef)
-  );
+  `include "engine_pair.svh"
 
   always #0.5 clk = ~clk;
 

@@ -11,45 +11,7 @@ module engine_miter #(
   input wire [1279:0] curves
 );
 
-  // Both engines on the same inputs
-  wire               released_valid;
-  wire [15:0]        released_tag;
-  wire signed [12:0] released_coef;
-  wire               grade_valid;
-  wire [15:0]        grade_tag;
-  wire signed [12:0] grade_coef;
-
-  released_remap_engine #(
-    .LANES            (25),
-    .TAG_WIDTH        (16),
-    .BROADCAST_COPIES (BROADCAST_COPIES)
-  ) released (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .job_valid  (job_valid),
-    .job_tag    (job_tag),
-    .job_window (job_window),
-    .curves     (curves),
-    .coef_valid (released_valid),
-    .coef_tag   (released_tag),
-    .coef       (released_coef)
-  );
-
-  grade_remap_engine #(
-    .LANES            (25),
-    .TAG_WIDTH        (16),
-    .BROADCAST_COPIES (BROADCAST_COPIES)
-  ) grade (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .job_valid  (job_valid),
-    .job_tag    (job_tag),
-    .job_window (job_window),
-    .curves     (curves),
-    .coef_valid (grade_valid),
-    .coef_tag   (grade_tag),
-    .coef       (grade_coef)
-  );
+  `include "engine_pair.svh"
 
   // Count edges up to the pipeline depth
   // Only this counter has a start value. Every register of both engines
