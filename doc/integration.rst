@@ -10,7 +10,11 @@ the SoC must provide at them, and the figures that the block was signed off
 with. The port behaviour is in the interface description (Callanderine-LTM
 interface).
 
-Every figure on this page comes from the whole sign-off run of release 1.0.1 on commit cfd768b (run record: Release 1.0.1) unless another run is named. Its layout and sign-off figures equal those of release 1.0.
+Every figure on this page comes from the whole sign-off run of release 1.0.1
+on commit cfd768b (run record: Release 1.0.1) unless another run is named. Its
+layout and sign-off figures equal those of release 1.0, and the release 1.1
+run on commit 2487c28 (run record: Release 1.1) gave the same layout, byte for
+byte, and the same figures.
 
 Hand-off set
 ------------
@@ -378,7 +382,9 @@ The block has a second speed grade, signed off at 842 ps on ``clk`` and
 and latency, so you can place either grade in the same slot of the floorplan
 and keep the next stage's matched delay. Its hand-off set is built by ``make
 GRADE=1188 handoff`` into ``build/grade_1188/handoff``, and its released LEF,
-Liberty and SDC are in grade_1188/views.
+Liberty and SDC are in grade_1188/views. The grade is signed off in release
+1.1, on commit 2487c28 (run record: Release 1.1), and the figures of this
+section are from that run, equal to those of the grade's first whole sign-off.
 
 These stay exactly as for the first grade:
 
@@ -393,20 +399,19 @@ These stay exactly as for the first grade:
 
 These differ:
 
-====================================  ==================  ==================
-quantity                              1.1875 GHz grade    1.0625 GHz grade
-====================================  ==================  ==================
-``clk`` period                        842 ps              941 ps
-``axil_clk`` period                   1,684 ps            1,882 ps
-``rst_n``, ``scan_in*``, ``scan_out*``  0 to 421 ps         0 to 470 ps
-budgets in ``func``
-``axil_rst_n`` budget in ``func``     0 to 842 ps         0 to 940 ps
-``clk`` insertion, SS / TT / FF       215 / 160 / 129 ps  216 / 162 / 131 ps
-``axil_clk`` insertion, SS / TT / FF  209 / 155 / 124 ps  212 / 157 / 126 ps
-power at TT on the workload           74.3 mW             64.9 mW
-SRAM allowances a macro               4.48 and 2.24 mW    4 and 2 mW
-static IR drop, VSS / VDD             1.96% / 1.40%       1.74% / 1.23%
-====================================  ==================  ==================
+==========================================================  ==================  ==================
+quantity                                                    1.1875 GHz grade    1.0625 GHz grade
+==========================================================  ==================  ==================
+``clk`` period                                              842 ps              941 ps
+``axil_clk`` period                                         1,684 ps            1,882 ps
+``rst_n``, ``scan_in*``, ``scan_out*`` budgets in ``func``  0 to 421 ps         0 to 470 ps
+``axil_rst_n`` budget in ``func``                           0 to 842 ps         0 to 940 ps
+``clk`` insertion, SS / TT / FF                             215 / 160 / 129 ps  216 / 162 / 131 ps
+``axil_clk`` insertion, SS / TT / FF                        209 / 155 / 124 ps  212 / 157 / 126 ps
+power at TT on the workload                                 74.3 mW             64.9 mW
+SRAM allowances a macro                                     4.48 and 2.24 mW    4 and 2 mW
+static IR drop, VSS / VDD                                   1.96% / 1.40%       1.74% / 1.23%
+==========================================================  ==================  ==================
 
 The workload run takes 126.6 us at the grade's periods. Of the 74.3 mW,
 45.8 mW is in the SRAMs (23.41 mW from their views and 22.4 mW of the grade's

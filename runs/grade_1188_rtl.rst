@@ -11,9 +11,9 @@ This is a timing run of the released layout, not a new layout. Setup at SS
 reads -68.1 ps, with 196 failing endpoints and 934 below 50 ps. Hold at FF
 has no miss. The failing classes, by start and end register:
 
-===========================================================  =======  ========  ============
+============================================================  =======  ========  ========
 class (start to end)                                          failing  below 50  worst ps
-===========================================================  =======  ========  ============
+============================================================  =======  ========  ========
 lane ``r1_slope`` to ``r2_f`` (slope product and offset)      101      193       -68.1
 blur tree ``row_sum_q`` to ``blur_q`` (column pass)           4        5         -58.6
 lane ``r3_value`` to blur tree ``row_sum_q`` (row pass)       14       22        -51.6
@@ -22,7 +22,7 @@ curve ``broadcast_q`` to lane ``r1_offset`` (segment select)  72       282      
 collapse ``o1_pair_q`` to O1 expand ``column_outer``          1        8         -10.4
 G3 reduce ``first_delay`` to ``row_inner``                    1        4         -4.1
 lane ``r1_low`` to ``r2_f``                                   1        2         -2.7
-===========================================================  =======  ========  ============
+============================================================  =======  ========  ========
 
 The lanes' R1 select (``broadcast_q`` to ``r1_slope``, +7.0 ps, 147 below
 50) and the R3 center add (``r2_g_q`` to ``r3_value``, +11.9 ps, 226 below
