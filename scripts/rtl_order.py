@@ -30,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check the RTL list of a design file.")
     parser.add_argument("--design", default="design.json", help="design file (default design.json)")
     parser.add_argument("--print", action="store_true", help="print the dependency order found")
+    parser.add_argument("--copies", action="append", metavar="DIR",
+                        help="folder of copies that replace released units (default: the design file's folder's rtl)")
     args = parser.parse_args()
     design = args.design
     problems = []
@@ -42,7 +44,8 @@ def main():
     released = read_modules(sorted(glob.glob("rtl/*.v")), texts)
     grade_dir = os.path.normpath(os.path.dirname(design))
     grade_dir = "" if grade_dir == "." else grade_dir
-    copies = read_modules(sorted(glob.glob(os.path.join(grade_dir, "rtl", "*.v"))) if grade_dir else [], texts)
+    copy_dirs = args.copies or ([os.path.join(grade_dir, "rtl")] if grade_dir else [])
+    copies = read_modules(sorted(p for d in copy_dirs for p in glob.glob(os.path.join(d, "*.v"))), texts)
     released_of = {name: path for path, names in released.items() for name in names}
     replaced = set()
     for path, names in copies.items():
@@ -99,10 +102,10 @@ def main():
                                                    for n in needs[p] if n in listed)]
     for path in missing:
         problems.append(f"rtl_order: {design} does not list {path}")
-    folders = f"rtl/*.v or {grade_dir}/rtl/*.v" if grade_dir else "rtl/*.v"
+    folders = " or ".join(["rtl/*.v"] + [f"{d}/*.v" for d in copy_dirs])
     for path in extra:
         if path in replaced:
-            problems.append(f"rtl_order: {design} lists {path}, which a copy in {grade_dir}/rtl replaces")
+            problems.append(f"rtl_order: {design} lists {path}, which a copy in {' or '.join(copy_dirs)} replaces")
         else:
             problems.append(f"rtl_order: {design} lists {path}, which is no {folders} file")
     for path in late:

@@ -1,0 +1,603 @@
+ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four new runs
+
+--- a/tb/callanderine_ltm_tb.sv
++++ b/tb/callanderine_ltm_tb.sv
+@@ -15,6 +15,10 @@
+   localparam int MAX_HEIGHT = 32;
+   localparam int CASE_PIXELS = MAX_HEIGHT * WIDTH;
+ 
++  // Frame-end registers
++  localparam logic [11:0] ADDR_FRAME_COUNT = 12'h00c;
++  localparam logic [31:0] FRAME_DONE = 32'h080;
++
+   // Test cases
+   localparam int CASE_WORKLOAD_A = 0;
+   localparam int CASE_WORKLOAD_B = 1;
+@@ -238,6 +242,8 @@
+   logic [1:0] ctrl = 2'b10;
+   logic [11:0] height = 12'd16;
+   logic [6:0] sticky = '0;
++  bit frame_done = 1'b0;
++  logic [15:0] frames_ended = '0;
+   bit curves_invalid = 1'b0;
+   logic [19:0] curve_table [64];
+   bit curve_known [64];
+@@ -254,7 +260,13 @@
+     return (flight >= 0 && t < frame_end[flight]) ? 1 : 0;
+   endfunction
+ 
+-  function automatic reg_value_t read_register(logic [11:0] address, int busy);
++  // A frame that ends at edge t is seen by a read that samples at t, though
++  // the core model only ends it after the AXI4-Lite side of that edge.
++  function automatic bit frame_ends_at(int t);
++    return flight >= 0 && t == frame_end[flight];
++  endfunction
++
++  function automatic reg_value_t read_register(logic [11:0] address, int busy, bit ending);
+     reg_value_t value;
+     int index;
+     value.known = 1'b1;
+@@ -265,7 +277,10 @@
+     end else if (address[11:2] == ADDR_HEIGHT[11:2]) begin
+       value.data = {20'b0, height};
+     end else if (address[11:2] == ADDR_STATUS[11:2]) begin
+-      value.data = {22'b0, curves_invalid, busy == 1, 1'b0, sticky};
++      value.data = {22'b0, curves_invalid, busy == 1, frame_done || ending, sticky};
++      value.known = busy >= 0;
++    end else if (address[11:2] == ADDR_FRAME_COUNT[11:2]) begin
++      value.data = {16'b0, frames_ended + 16'(ending)};
+       value.known = busy >= 0;
+     end else if (address[11:8] == 4'h1) begin
+       index = int'(address[7:2]);
+@@ -296,8 +311,10 @@
+     end
+     if (address[11:2] == ADDR_STATUS[11:2]) begin
+       if (strobe[0]) sticky = sticky & ~data[6:0];
++      if (strobe[0] && data[7]) frame_done = 1'b0;
+       return OKAY;
+     end
++    if (address[11:2] == ADDR_FRAME_COUNT[11:2]) return OKAY;
+     if (address[11:8] == 4'h1) begin
+       index = int'(address[7:2]);
+       if (busy < 0) fail("bench: curve written next to a core reset");
+@@ -386,11 +403,16 @@
+       end
+       flight = -1;
+       sticky[5:0] = '0;
++      frame_done = 1'b0;
++      frames_ended = '0;
+       return;
+     end
+ 
++    // End a frame, which sets FRAME_DONE after any clear judged at this edge
+     if (flight >= 0 && t == frame_end[flight]) begin
+-      note($sformatf("frame %0d ends", flight));
++      frame_done = 1'b1;
++      frames_ended = frames_ended + 1;
++      note($sformatf("frame %0d ends, %0d ended since the core reset", flight, frames_ended));
+       flight = -1;
+     end
+ 
+@@ -631,7 +653,7 @@
+     // Sample the register of an open read
+     if (slave_read_open && !slave_r_pending) begin
+       read_sample_before = read_sample_now;
+-      read_sample_now = read_register(slave_read_address, busy);
++      read_sample_now = read_register(slave_read_address, busy, frame_ends_at(t));
+     end
+ 
+     // A read taken with a write may answer at any edge after BVALID was seen
+@@ -935,7 +957,8 @@
+     plan_frame(first + 2 * frame_length(16), CASE_WORKLOAD_A, 16, MODE_CURVES);
+     wait_output(first + 2 * frame_length(16), 16);
+     wait_idle(first + 2 * frame_length(16), 16);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 3);
+     print_figures(0);
+   endtask
+ 
+@@ -955,7 +978,8 @@
+       wait_edge(start + frame_length(lines));
+     end
+     wait_output(start, lines);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 5);
+   endtask
+ 
+   // Run curves
+@@ -995,42 +1019,44 @@
+     write_at(finish - 1, ADDR_CURVE + 12'(4 * 9), word, SLVERR);
+     note("curve write at the last in-flight edge refused");
+     reg_write(ADDR_CTRL, 32'h1);
+-    expect_status(CURVE_REFUSED | CURVES_INVALID);
++    expect_status(CURVE_REFUSED | CURVES_INVALID | FRAME_DONE);
+     reg_expect(ADDR_CURVE + 12'(4 * 9), case_curves[CASE_WORKLOAD_A * 64 + 9] & CURVE_MASK);
+ 
+     // Frame 1: bypass while CURVES_INVALID, a curve write at the first idle edge
+     start = odd_from(edge_count + 40);
+     finish = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_B, 16, MODE_BYPASS);
+-    read_at(start - 2, ADDR_STATUS, CURVE_REFUSED | CURVES_INVALID, 64);
++    read_at(start - 2, ADDR_STATUS, CURVE_REFUSED | CURVES_INVALID | FRAME_DONE, 64);
+     note("STATUS read held across the TUSER edge kept its sample");
+     wait_edge(start + 2000);
+-    expect_status(BUSY | CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS);
++    expect_status(BUSY | CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS | FRAME_DONE);
+     reg_write(ADDR_CTRL, 32'h3);
+-    expect_status(BUSY | CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS);
++    expect_status(BUSY | CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS | FRAME_DONE);
+     reg_write(ADDR_CTRL, 32'h1);
+     word = case_curves[CASE_WORKLOAD_A * 64 + 10] ^ 32'h0002_0002;
+     write_at(finish, ADDR_CURVE + 12'(4 * 10), word, OKAY);
+     note("curve write at the first idle edge accepted");
+     reg_expect(ADDR_CURVE + 12'(4 * 10), word & CURVE_MASK);
+-    expect_status(CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS);
++    expect_status(CURVES_INVALID | CURVE_REFUSED | CURVE_BYPASS | FRAME_DONE);
+     reg_write(ADDR_STATUS, CURVE_REFUSED | CURVE_BYPASS);
+-    expect_status(CURVES_INVALID);
++    expect_status(CURVES_INVALID | FRAME_DONE);
+     reg_write(ADDR_CTRL, 32'h3);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
+ 
+     // Frame 2: TUSER while CURVE_UPDATE is set, BUSY at the last in-flight edge
+     start = even_from(edge_count + 40);
+     finish = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_B, 16, MODE_BYPASS);
+     wait_edge(start + 2000);
+-    expect_status(BUSY | CURVE_BYPASS);
+-    reg_write(ADDR_STATUS, CURVE_BYPASS);
++    expect_status(BUSY | CURVE_BYPASS | FRAME_DONE);
++    reg_write(ADDR_STATUS, CURVE_BYPASS | FRAME_DONE);
+     read_at(finish - 3, ADDR_STATUS, BUSY);
+ 
+     // Rewrite the set with one wrong word, to be mended at the next TUSER
+     for (int i = 0; i < 64; i++) reg_write(ADDR_CURVE + 12'(4 * i), i == fix ? bad : case_curves[CASE_WORKLOAD_A * 64 + i]);
+     reg_write(ADDR_CTRL, 32'h1);
++    expect_status(FRAME_DONE);
++    reg_write(ADDR_STATUS, FRAME_DONE);
+     expect_status(0);
+ 
+     // Frame 3: a curve write at the TUSER edge, which the frame uses
+@@ -1038,8 +1064,9 @@
+     finish = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+     write_at(start, ADDR_CURVE + 12'(4 * fix), good, OKAY);
+-    read_at(finish - 2, ADDR_STATUS, 0);
++    read_at(finish - 2, ADDR_STATUS, FRAME_DONE);
+     check_curves(CASE_WORKLOAD_A);
++    reg_expect(ADDR_FRAME_COUNT, 4);
+     wait_output(start, 16);
+   endtask
+ 
+@@ -1058,7 +1085,8 @@
+     reg_write(ADDR_CTRL, 32'h1);
+     wait_output(start + frame_length(16), 16);
+     wait_idle(start + frame_length(16), 16);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 2);
+   endtask
+ 
+   // Run errors
+@@ -1097,6 +1125,7 @@
+     expect_status(HEIGHT_ERROR);
+     reg_write(ADDR_STATUS, 32'hffff_ffff, 4'b0001);
+     expect_status(0);
++    reg_expect(ADDR_FRAME_COUNT, 0);
+     note("illegal heights dropped");
+ 
+     // Missing pixels at the minimum height
+@@ -1121,36 +1150,36 @@
+     add_override(pixel_edge(start, 100, 3) + 1, 1'b0, 1'b1, 16'h0fff, 1'b0, 1'b0);
+     add_override(pixel_edge(start, 7, 5) + 1, 1'b0, 1'b1, 16'h0000, 1'b0, 1'b1);
+     wait_edge(pixel_edge(start, 0, 7));
+-    expect_status(BUSY | EXTRA_PIXEL);
++    expect_status(BUSY | EXTRA_PIXEL | FRAME_DONE);
+     reg_write(ADDR_STATUS, EXTRA_PIXEL);
+-    expect_status(BUSY);
++    expect_status(BUSY | FRAME_DONE);
+ 
+     // TLAST missing at pixel 511
+     start = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+     add_override(pixel_edge(start, WIDTH - 1, 4), 1'b1, 1'b0, '0, 1'b0, 1'b0);
+     wait_edge(pixel_edge(start, 0, 6));
+-    expect_status(BUSY | TLAST_ERROR);
++    expect_status(BUSY | TLAST_ERROR | FRAME_DONE);
+     reg_write(ADDR_STATUS, TLAST_ERROR);
+-    expect_status(BUSY);
++    expect_status(BUSY | FRAME_DONE);
+ 
+     // TLAST at pixel 200
+     start = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+     add_override(pixel_edge(start, 200, 6), 1'b1, 1'b0, '0, 1'b0, 1'b1);
+     wait_edge(pixel_edge(start, 0, 8));
+-    expect_status(BUSY | TLAST_ERROR);
++    expect_status(BUSY | TLAST_ERROR | FRAME_DONE);
+     reg_write(ADDR_STATUS, TLAST_ERROR);
+-    expect_status(BUSY);
++    expect_status(BUSY | FRAME_DONE);
+ 
+     // TUSER with pixel (37, 9)
+     start = start + frame_length(16);
+     plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+     add_override(pixel_edge(start, 37, 9), 1'b1, 1'b0, '0, 1'b1, 1'b0);
+     wait_edge(pixel_edge(start, 0, 11));
+-    expect_status(BUSY | TUSER_ERROR);
++    expect_status(BUSY | TUSER_ERROR | FRAME_DONE);
+     reg_write(ADDR_STATUS, TUSER_ERROR);
+-    expect_status(BUSY);
++    expect_status(BUSY | FRAME_DONE);
+ 
+     // TUSER pixel in the flush, which must not start a frame
+     start = start + frame_length(16);
+@@ -1158,12 +1187,13 @@
+     plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
+     add_override(fault, 1'b0, 1'b1, 16'h0123, 1'b1, 1'b0);
+     wait_edge(fault + 200);
+-    expect_status(BUSY | EXTRA_PIXEL | TUSER_ERROR);
++    expect_status(BUSY | EXTRA_PIXEL | TUSER_ERROR | FRAME_DONE);
+     reg_write(ADDR_STATUS, 32'h7f);
+-    expect_status(BUSY);
++    expect_status(BUSY | FRAME_DONE);
+     wait_output(start, 16);
+     wait_edge(start + frame_length(16) + 8);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 6);
+   endtask
+ 
+   // Run reset_core
+@@ -1216,9 +1246,11 @@
+     // Frame 1 from the first edge after the reset
+     wait_edge(to + 2000);
+     expect_status(BUSY);
++    reg_expect(ADDR_FRAME_COUNT, 0);
+     wait_output(to + 2, 16);
+     wait_idle(to + 2, 16);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
+   endtask
+ 
+   // Run reset_axil
+@@ -1281,7 +1313,8 @@
+     wait_edge(start + frame_length(16));
+     plan_frame(start + frame_length(16) + 40, CASE_WORKLOAD_B, 16, MODE_BYPASS);
+     wait_edge(start + frame_length(16) + 3000);
+-    expect_status(BUSY | CURVE_BYPASS);
++    expect_status(BUSY | CURVE_BYPASS | FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
+     wait_output(start + frame_length(16) + 40, 16);
+   endtask
+ 
+@@ -1334,17 +1367,19 @@
+     wait_idle(start, 16);
+     reg_write(ADDR_CTRL, 32'h0);
+     wait_edge(start + frame_length(16) + 2000);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
+     start = edge_count + 40;
+     plan_frame(start, CASE_WORKLOAD_B, 16, MODE_BYPASS);
+     wait_output(start, 16);
+     wait_idle(start, 16);
+-    expect_status(0);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 2);
+   endtask
+ 
+   // Run axil
+   task automatic run_axil();
+-    logic [11:0] unmapped [8] = '{12'h00c, 12'h010, 12'h0fc, 12'h200, 12'h3fc, 12'h800, 12'h904, 12'hffc};
++    logic [11:0] unmapped [7] = '{12'h010, 12'h0fc, 12'h200, 12'h3fc, 12'h800, 12'h904, 12'hffc};
+     logic [31:0] pattern;
+     logic [31:0] data;
+     logic [1:0] resp;
+@@ -1355,6 +1390,7 @@
+     reg_expect(ADDR_CTRL, 32'h2);
+     reg_expect(ADDR_HEIGHT, 32'h10);
+     reg_expect(ADDR_STATUS, 32'h0);
++    reg_expect(ADDR_FRAME_COUNT, 32'h0);
+ 
+     // Named bits only
+     reg_write(ADDR_CTRL, 32'hffff_ffff);
+@@ -1472,6 +1508,283 @@
+     note("held responses checked");
+   endtask
+ 
++  // Reads of STATUS and FRAME_COUNT and writes to FRAME_COUNT until edge stop
++  // Only the register model judges these, since a core reset may fall among them.
++  task automatic frame_traffic(int stop);
++    logic [31:0] data;
++    logic [1:0] resp;
++    while (edge_count < stop) begin
++      read_start(ADDR_STATUS, 0, 0);
++      read_finish(data, resp);
++      read_start(ADDR_FRAME_COUNT, 0, 0);
++      read_finish(data, resp);
++      write_start(ADDR_FRAME_COUNT, 32'hffff_ffff, 4'hf, 0, 0, 0);
++      write_finish(resp);
++      if (resp !== OKAY) fail($sformatf("write to FRAME_COUNT in traffic: BRESP %b", resp));
++    end
++  endtask
++
++  // Run frame_done
++  task automatic run_frame_done();
++    int start;
++    int finish;
++    watchdog_edges = 160000;
++    load_case(CASE_WORKLOAD_A);
++    load_case(CASE_WORKLOAD_B);
++    load_curves(CASE_WORKLOAD_A, 2'b01);
++    reg_write(ADDR_HEIGHT, 16);
++    reg_expect(ADDR_FRAME_COUNT, 0);
++
++    // Three frames at the minimum blanking, the second in bypass
++    // Every end falls on an axil_clk edge, so a read can sample at the edge
++    // at which one frame ends and the next starts.
++    start = odd_from(edge_count + 40);
++    for (int f = 0; f < 3; f++)
++      plan_frame(start + f * frame_length(16), f == 1 ? CASE_WORKLOAD_B : CASE_WORKLOAD_A, 16, f == 1 ? MODE_BYPASS : MODE_CURVES);
++    for (int f = 0; f < 3; f++) begin
++      finish = start + frame_length(16);
++      wait_edge(start + 3000);
++      expect_status(f == 0 ? BUSY : BUSY | FRAME_DONE);
++      reg_expect(ADDR_FRAME_COUNT, f);
++
++      // Writes to FRAME_COUNT change nothing
++      reg_write(ADDR_FRAME_COUNT, 32'hffff_ffff);
++      reg_write(ADDR_FRAME_COUNT, 32'h0000_0000);
++      reg_expect(ADDR_FRAME_COUNT, f);
++
++      // Clear FRAME_DONE, which takes bit 7 with the strobe of byte 0
++      reg_write(ADDR_STATUS, 32'hffff_ff7f);
++      reg_write(ADDR_STATUS, FRAME_DONE, 4'b1110);
++      expect_status(f == 0 ? BUSY : BUSY | FRAME_DONE);
++      reg_write(ADDR_STATUS, FRAME_DONE, 4'b0001);
++      expect_status(BUSY);
++      reg_expect(ADDR_FRAME_COUNT, f);
++
++      // Set the mode of the next frame
++      if (f == 0) reg_write(ADDR_CTRL, 32'h0);
++      if (f == 1) reg_write(ADDR_CTRL, 32'h1);
++
++      // Sample at the end, where the next TUSER arrives
++      read_at(finish - 8, ADDR_FRAME_COUNT, f);
++      read_at(finish - 2, ADDR_STATUS, FRAME_DONE);
++      read_at(finish + 4, ADDR_FRAME_COUNT, f + 1);
++      note($sformatf("frame %0d set FRAME_DONE and FRAME_COUNT %0d at its end", f, f + 1));
++      start = finish;
++    end
++    wait_edge(start + 8);
++    expect_status(FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 3);
++    reg_write(ADDR_STATUS, FRAME_DONE);
++    expect_status(0);
++    reg_expect(ADDR_FRAME_COUNT, 3);
++  endtask
++
++  // One frame, with a read that samples read_offset edges from its end and a
++  // FRAME_DONE clear judged clear_offset edges from its end, either NEVER for
++  // none. FRAME_DONE is cleared in flight, so each access sees this frame alone.
++  task automatic edge_frame(int start, logic [11:0] read_address, int read_offset, logic [31:0] read_want,
++                            int clear_offset, logic [31:0] status_after, int count_after);
++    int finish;
++    string read_text;
++    string clear_text;
++    finish = start + frame_length(16);
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    wait_edge(start + 3000);
++    reg_write(ADDR_STATUS, FRAME_DONE);
++    expect_status(BUSY);
++    reg_expect(ADDR_FRAME_COUNT, count_after - 1);
++    if (read_offset != NEVER) read_at(finish + read_offset - 2, read_address, read_want);
++    if (clear_offset != NEVER) write_at(finish + clear_offset, ADDR_STATUS, FRAME_DONE, OKAY);
++
++    // What the frame leaves before the next one starts
++    wait_edge(finish + 8);
++    expect_status(status_after);
++    reg_expect(ADDR_FRAME_COUNT, count_after);
++    read_text = read_offset == NEVER ? "" :
++      $sformatf(", %s read at %0d wants %0h", read_address == ADDR_STATUS ? "STATUS" : "FRAME_COUNT", read_offset, read_want);
++    clear_text = clear_offset == NEVER ? "" : $sformatf(", clear at %0d", clear_offset);
++    note($sformatf("frame end at edge %0d (%s)%s%s, then STATUS %03h", finish, finish % 2 == 1 ? "on an axil_clk edge" : "between axil_clk edges",
++                   read_text, clear_text, status_after));
++  endtask
++
++  // Run frame_edges
++  task automatic run_frame_edges();
++    int start;
++    int gap;
++    watchdog_edges = 700000;
++    load_case(CASE_WORKLOAD_A);
++    load_curves(CASE_WORKLOAD_A, 2'b01);
++    reg_write(ADDR_HEIGHT, 16);
++    gap = frame_length(16) + 64;
++
++    // Ends on axil_clk edges, with accesses at -2, 0 and +2 edges
++    start = odd_from(edge_count + 40);
++    edge_frame(start, ADDR_STATUS, -2, BUSY, 2, 0, 1);
++    edge_frame(start + gap, ADDR_FRAME_COUNT, -2, 1, 2, 0, 2);
++    edge_frame(start + 2 * gap, ADDR_STATUS, NEVER, 0, -2, FRAME_DONE, 3);
++    edge_frame(start + 3 * gap, ADDR_STATUS, NEVER, 0, 0, FRAME_DONE, 4);
++    edge_frame(start + 4 * gap, ADDR_STATUS, 0, FRAME_DONE, NEVER, FRAME_DONE, 5);
++    edge_frame(start + 5 * gap, ADDR_STATUS, 2, FRAME_DONE, NEVER, FRAME_DONE, 6);
++    edge_frame(start + 6 * gap, ADDR_FRAME_COUNT, 0, 7, NEVER, FRAME_DONE, 7);
++    edge_frame(start + 7 * gap, ADDR_FRAME_COUNT, 2, 8, NEVER, FRAME_DONE, 8);
++
++    // Ends between axil_clk edges, with accesses at -1 and +1 edges
++    start = start + 8 * gap + 1;
++    edge_frame(start, ADDR_STATUS, NEVER, 0, -1, FRAME_DONE, 9);
++    edge_frame(start + gap, ADDR_STATUS, NEVER, 0, 1, 0, 10);
++    edge_frame(start + 2 * gap, ADDR_STATUS, -1, BUSY, NEVER, FRAME_DONE, 11);
++    edge_frame(start + 3 * gap, ADDR_STATUS, 1, FRAME_DONE, NEVER, FRAME_DONE, 12);
++    edge_frame(start + 4 * gap, ADDR_FRAME_COUNT, -1, 12, NEVER, FRAME_DONE, 13);
++    edge_frame(start + 5 * gap, ADDR_FRAME_COUNT, 1, 14, NEVER, FRAME_DONE, 14);
++  endtask
++
++  // Run frame_resets
++  task automatic run_frame_resets();
++    int start;
++    int finish;
++    int from;
++    int to;
++    watchdog_edges = 300000;
++    load_case(CASE_WORKLOAD_A);
++    load_case(CASE_WORKLOAD_B);
++    load_curves(CASE_WORKLOAD_A, 2'b01);
++    reg_write(ADDR_HEIGHT, 16);
++
++    // Frame 0 ends, and frame 1 follows at the minimum blanking
++    start = edge_count + 40;
++    finish = start + frame_length(16);
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    plan_frame(finish, CASE_WORKLOAD_B, 16, MODE_CURVES);
++    wait_edge(finish + 3000);
++    expect_status(BUSY | FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
++
++    // AXI4-Lite reset with a FRAME_DONE clear whose data never came, with STATUS read first
++    from = odd_from(edge_count + 20);
++    write_start(ADDR_STATUS, FRAME_DONE, 4'hf, from - 4, NEVER, 0);
++    reset_axil(from, from + 16);
++    wait_edge(from + 8);
++    if (!write_dropped || write_aw_edge != from - 4) fail("bench: the open clear was not set up as planned");
++    read_at(from + 20, ADDR_STATUS, BUSY | FRAME_DONE);
++
++    // AXI4-Lite reset with a FRAME_COUNT read held by RREADY low, with FRAME_COUNT read first
++    read_start(ADDR_FRAME_COUNT, 0, NEVER);
++    wait_edge(edge_count + 12);
++    from = odd_from(edge_count + 4);
++    reset_axil(from, from + 16);
++    wait_edge(from + 8);
++    if (!read_dropped) fail("bench: the read was not open at the reset");
++    read_at(from + 20, ADDR_FRAME_COUNT, 1);
++
++    // AXI4-Lite reset with a FRAME_COUNT write held by BREADY low, with a FRAME_COUNT write first
++    write_start(ADDR_FRAME_COUNT, 32'h0000_0000, 4'hf, 0, 0, NEVER);
++    wait_edge(edge_count + 12);
++    from = odd_from(edge_count + 4);
++    reset_axil(from, from + 16);
++    wait_edge(from + 8);
++    if (!write_dropped) fail("bench: the write was not open at the reset");
++    write_at(from + 20, ADDR_FRAME_COUNT, 32'hffff_ffff, OKAY);
++    reg_expect(ADDR_FRAME_COUNT, 1);
++    expect_status(BUSY | FRAME_DONE);
++    note("FRAME_DONE and FRAME_COUNT kept through three AXI4-Lite resets");
++
++    // Frame 1 ends while the slave is held in reset
++    finish = finish + frame_length(16);
++    from = odd_from(finish - 9);
++    reset_axil(from, from + 16);
++    read_at(from + 20, ADDR_FRAME_COUNT, 2);
++    expect_status(FRAME_DONE);
++    note("frame 1 counted while the AXI4-Lite slave was in reset");
++
++    // Frame 2 cut by rst_n in its flush, with traffic up to the first edge after it
++    reg_write(ADDR_CTRL, 32'h1);
++    start = edge_count + 40;
++    finish = start + frame_length(16);
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    to = odd_from(finish - 150);
++    from = to - 200;
++    reset_core(from, to);
++    wait_edge(from - 300);
++    expect_status(BUSY | FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 2);
++    frame_traffic(to - 30);
++    read_at(to, ADDR_STATUS, 0);
++    note($sformatf("rst_n low for edges %0d to %0d, STATUS clear at edge %0d", from, to - 1, to + 2));
++
++    // Its end passes with nothing set
++    wait_edge(finish + 8);
++    expect_status(0);
++    reg_expect(ADDR_FRAME_COUNT, 0);
++
++    // Frame 3 ends, frame 4 is cut early and frame 5 starts at F + 2, with FRAME_COUNT read first
++    start = edge_count + 40;
++    finish = start + frame_length(16);
++    plan_frame(start, CASE_WORKLOAD_B, 16, MODE_CURVES);
++    plan_frame(finish, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    from = finish + 3000;
++    to = odd_from(from + 100);
++    reset_core(from, to);
++    plan_stop[plan_count - 1] = to;
++    plan_frame(to + 2, CASE_WORKLOAD_B, 16, MODE_CURVES);
++    wait_edge(from - 200);
++    expect_status(BUSY | FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
++    frame_traffic(to - 30);
++    read_at(to, ADDR_FRAME_COUNT, 0);
++    note($sformatf("rst_n low for edges %0d to %0d, FRAME_COUNT clear at edge %0d", from, to - 1, to + 2));
++
++    // Frame 5 ends and frame 6 is cut early, with a FRAME_COUNT write first
++    start = to + 2;
++    finish = start + frame_length(16);
++    plan_frame(finish, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    from = finish + 3000;
++    to = odd_from(from + 100);
++    reset_core(from, to);
++    plan_stop[plan_count - 1] = to;
++    wait_edge(from - 200);
++    expect_status(BUSY | FRAME_DONE);
++    reg_expect(ADDR_FRAME_COUNT, 1);
++    frame_traffic(to - 30);
++    write_at(to + 2, ADDR_FRAME_COUNT, 32'hffff_ffff, OKAY);
++    reg_expect(ADDR_FRAME_COUNT, 0);
++    expect_status(0);
++    note($sformatf("rst_n low for edges %0d to %0d, FRAME_COUNT write at edge %0d", from, to - 1, to + 2));
++  endtask
++
++  // Run frame_count_map
++  task automatic run_frame_count_map();
++    int start;
++    logic [31:0] data;
++    watchdog_edges = 60000;
++    load_case(CASE_WORKLOAD_A);
++    load_curves(CASE_WORKLOAD_A, 2'b01);
++    reg_write(ADDR_HEIGHT, 16);
++    reg_expect(ADDR_FRAME_COUNT, 0);
++
++    // Every strobe while the frame is in flight
++    start = edge_count + 40;
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
++    wait_edge(start + 2000);
++    for (int strobe = 0; strobe < 16; strobe++) begin
++      reg_write(ADDR_FRAME_COUNT, 32'hffff_ffff, 4'(strobe));
++      reg_expect(ADDR_FRAME_COUNT, 0);
++    end
++    expect_status(BUSY);
++
++    // Every strobe and address alias after its end, with data that would
++    // clear the count, or FRAME_DONE if it reached STATUS
++    wait_idle(start, 16);
++    for (int strobe = 0; strobe < 16; strobe++) begin
++      data = strobe % 2 == 0 ? 32'h0000_0080 : 32'hfffe_0000;
++      reg_write(ADDR_FRAME_COUNT + 12'(strobe % 4), data, 4'(strobe));
++      reg_expect(ADDR_FRAME_COUNT + 12'((strobe + 1) % 4), 1);
++      reg_write(ADDR_FRAME_COUNT, 32'hffff_ffff, 4'(strobe));
++      reg_expect(ADDR_FRAME_COUNT, 1);
++    end
++    expect_status(FRAME_DONE);
++    note("FRAME_COUNT read only under every strobe and alias");
++  endtask
++
+   // Main sequence
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+@@ -1493,6 +1806,10 @@
+       "reset_axil": run_reset_axil();
+       "restart": run_restart();
+       "axil": run_axil();
++      "frame_done": run_frame_done();
++      "frame_edges": run_frame_edges();
++      "frame_resets": run_frame_resets();
++      "frame_count_map": run_frame_count_map();
+       default: fail($sformatf("unknown run %s", test_name));
+     endcase
+     wait_edge(edge_count + 16);
