@@ -37,6 +37,28 @@ $(if $(wildcard $(DESIGN)),,$(error GRADE=$(GRADE) has no design file $(DESIGN))
 endif
 SHIFT_SDC := constraints/shift.sdc
 
+# ECO
+# ECO=1 builds ECO 1 of the grade on that grade's released final database into
+# the folder eco1 of the grade's build folder, from its own design file, which
+# names the patched copies of the changed units, and signs it off under its own
+# configuration. The released grade is built first, as before.
+ECO ?=
+ifneq ($(ECO),)
+ECO_NAME := eco$(ECO)
+ECO_CONFIG_NAME := callanderine_ltm$(if $(GRADE),_$(GRADE))_$(ECO_NAME)
+RELEASED_BUILD := $(BUILD)
+RELEASED_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG)
+DESIGN := eco/$(ECO_CONFIG_NAME).json
+BUILD := $(BUILD)/$(ECO_NAME)
+SIGNOFF_CONFIG := signoff/$(ECO_CONFIG_NAME).toml
+ECO_SRC := build/$(ECO_NAME)/src
+COMMITTED_VIEWS := eco/$(ECO_NAME)$(if $(GRADE),_$(GRADE))/views
+README_PICTURES := eco/$(ECO_NAME)$(if $(GRADE),_$(GRADE))
+DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
+RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) $(if $(GRADE),--copies $(GRADE_DIR)/rtl) --copies build/eco$(ECO)/src/rtl
+$(if $(wildcard $(DESIGN)),,$(error ECO=$(ECO) has no design file $(DESIGN)))
+endif
+
 # Design description
 DESIGN_TOP := $(shell $(DESIGN_FIELD) top)
 TOP := $(DESIGN_TOP)
@@ -197,8 +219,9 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # Judge coverage and mutants in the released grade's CI alone. Another grade's
-# CI runs the bench on its own RTL, and its whole sign-off judges the rest.
-ifeq ($(GRADE),)
+# CI, and an ECO's, runs the bench on its own RTL, and its whole sign-off
+# judges the rest.
+ifeq ($(GRADE)$(ECO),)
 SIGNOFF_CI_CHECKS := lock,design,bench,coverage,mutants
 else
 SIGNOFF_CI_CHECKS := lock,design,bench
@@ -217,6 +240,14 @@ ifneq ($(GRADE),)
 SIGNOFF_STEPS += engine-proof engine-compare
 endif
 
+# The released grade's run goes on to sign off its ECO, whose own run has the
+# ECO's checks
+ifeq ($(ECO),)
+SIGNOFF_STEPS += eco-signoff
+else
+SIGNOFF_STEPS := checks window-wires tall-frames handoff-check counter-proof
+endif
+
 signoff: $(FINAL_GDS) handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) || failed=" sign-off"; \
@@ -229,16 +260,19 @@ signoff: $(FINAL_GDS) handoff
 
 # Continuous integration
 # The released grade's steps run first, then each other grade's steps in make
-# calls of that grade.
+# calls of that grade, then the ECO's bench on both grades and its counter
+# proof.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
 CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
+CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=1188+ECO=1:design-files \
+  GRADE=1188+ECO=1:signoff-ci
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
 	@passed=0; \
-	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))); do \
-	  step=$${step/:/ }; \
+	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))) $(CI_ECO_STEPS); do \
+	  step=$${step/:/ }; step=$${step//+/ }; \
 	  echo "ci: $$step"; \
 	  start=$$SECONDS; \
 	  if ! $(MAKE) --no-print-directory $$step; then \
@@ -248,5 +282,9 @@ ci:
 	  echo "ci: $$step passed in $$((SECONDS - start)) s"; \
 	done; \
 	echo "$$passed passed, 0 failed"
+
+# ECO stages
+-include eco/eco.mk
+-include tests/eco/counter.mk
 
 FORCE:

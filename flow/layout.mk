@@ -101,8 +101,11 @@ FINAL_GDS := $(LAYOUT_DIR)/8_final.gds
 
 final: $(LAYOUT_DIR)/8_final.odb
 
+# An ECO makes its final database from the released one instead
+ifeq ($(ECO),)
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb $(FUNC_SDC) flow/final.tcl $(LAYOUT_LATE)
 	$(call layout_stage,final)
+endif
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(LAYOUT_DIR)/8_final.odb ;
 
