@@ -79,8 +79,7 @@
       "+test=axil",
       "+test=frame_done",
       "+test=frame_edges",
-      "+test=frame_resets",
-      "+test=frame_count_map"
+      "+test=frame_resets"
     ]
   },
   "spec": "doc/specification.rst",

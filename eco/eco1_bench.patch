@@ -1,4 +1,4 @@
-ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four new runs
+ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with three new runs
 
 --- a/tb/callanderine_ltm_tb.sv
 +++ b/tb/callanderine_ltm_tb.sv
@@ -306,7 +306,7 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
  
      // Named bits only
      reg_write(ADDR_CTRL, 32'hffff_ffff);
-@@ -1472,6 +1508,283 @@
+@@ -1472,6 +1508,284 @@
      note("held responses checked");
    endtask
  
@@ -330,7 +330,7 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
 +  task automatic run_frame_done();
 +    int start;
 +    int finish;
-+    watchdog_edges = 160000;
++    watchdog_edges = 210000;
 +    load_case(CASE_WORKLOAD_A);
 +    load_case(CASE_WORKLOAD_B);
 +    load_curves(CASE_WORKLOAD_A, 2'b01);
@@ -379,6 +379,9 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
 +    reg_write(ADDR_STATUS, FRAME_DONE);
 +    expect_status(0);
 +    reg_expect(ADDR_FRAME_COUNT, 3);
++
++    // Take FRAME_COUNT through every strobe and alias on a fourth frame
++    check_frame_count_map(3);
 +  endtask
 +
 +  // One frame, with a read that samples read_offset edges from its end and a
@@ -553,15 +556,13 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
 +    note($sformatf("rst_n low for edges %0d to %0d, FRAME_COUNT write at edge %0d", from, to - 1, to + 2));
 +  endtask
 +
-+  // Run frame_count_map
-+  task automatic run_frame_count_map();
++  // Write FRAME_COUNT with every strobe and alias, on one more frame
++  // The count holds base frames at the start, with FRAME_DONE clear and the
++  // curves of the workload case loaded and enabled.
++  task automatic check_frame_count_map(int base);
 +    int start;
 +    logic [31:0] data;
-+    watchdog_edges = 60000;
-+    load_case(CASE_WORKLOAD_A);
-+    load_curves(CASE_WORKLOAD_A, 2'b01);
-+    reg_write(ADDR_HEIGHT, 16);
-+    reg_expect(ADDR_FRAME_COUNT, 0);
++    reg_expect(ADDR_FRAME_COUNT, base);
 +
 +    // Every strobe while the frame is in flight
 +    start = edge_count + 40;
@@ -569,7 +570,7 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
 +    wait_edge(start + 2000);
 +    for (int strobe = 0; strobe < 16; strobe++) begin
 +      reg_write(ADDR_FRAME_COUNT, 32'hffff_ffff, 4'(strobe));
-+      reg_expect(ADDR_FRAME_COUNT, 0);
++      reg_expect(ADDR_FRAME_COUNT, base);
 +    end
 +    expect_status(BUSY);
 +
@@ -579,9 +580,9 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
 +    for (int strobe = 0; strobe < 16; strobe++) begin
 +      data = strobe % 2 == 0 ? 32'h0000_0080 : 32'hfffe_0000;
 +      reg_write(ADDR_FRAME_COUNT + 12'(strobe % 4), data, 4'(strobe));
-+      reg_expect(ADDR_FRAME_COUNT + 12'((strobe + 1) % 4), 1);
++      reg_expect(ADDR_FRAME_COUNT + 12'((strobe + 1) % 4), base + 1);
 +      reg_write(ADDR_FRAME_COUNT, 32'hffff_ffff, 4'(strobe));
-+      reg_expect(ADDR_FRAME_COUNT, 1);
++      reg_expect(ADDR_FRAME_COUNT, base + 1);
 +    end
 +    expect_status(FRAME_DONE);
 +    note("FRAME_COUNT read only under every strobe and alias");
@@ -590,14 +591,13 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with four n
    // Main sequence
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1493,6 +1806,10 @@
+@@ -1493,6 +1807,9 @@
        "reset_axil": run_reset_axil();
        "restart": run_restart();
        "axil": run_axil();
 +      "frame_done": run_frame_done();
 +      "frame_edges": run_frame_edges();
 +      "frame_resets": run_frame_resets();
-+      "frame_count_map": run_frame_count_map();
        default: fail($sformatf("unknown run %s", test_name));
      endcase
      wait_edge(edge_count + 16);
