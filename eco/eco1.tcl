@@ -15,7 +15,8 @@ file mkdir $reports
 
 # Net of a cell list entry
 # net:NAME is a net of the ECO, made on first use; pin:INST/PIN and
-# old:pin:INST/PIN the net on a released pin; port:NAME the net of a port.
+# old:pin:INST/PIN the net on a released pin; port:NAME the net behind the
+# input buffer of a port, since no logic may meet a port directly.
 proc eco_net {spec} {
   set block [ord::get_db_block]
   regsub {^old:} $spec {} spec
@@ -38,6 +39,12 @@ proc eco_net {spec} {
     }
     port {
       set net [[$block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      set buffer [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![regexp {^BUF} [[$buffer getMaster] getName]]} {
+        error "eco: port $name has no input buffer of its own"
+      }
+      set net [[$buffer findITerm Y] getNet]
     }
     default {
       error "eco: cannot read $spec"
@@ -340,11 +347,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M2-M7
 estimate_parasitics -placement
 report_corner_slack "edited"
-# The released layouts keep about 25 ps of setup slack at SS, so the new
-# paths are repaired to keep as much, and none of them becomes the worst.
+# The released layouts keep about 25 ps of setup slack at SS and 4 to 8 ps of
+# hold at FF, so the new paths are repaired to 25 ps and 10 ps, and none of
+# them, the new chain hops included, becomes the worst.
 repair_design
 repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {

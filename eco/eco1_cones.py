@@ -324,16 +324,29 @@ class Plan:
     def inverted(self, spec, name):
         return self.gate(name, "INVx1_ASAP7_75t_L", A=spec)
 
+    # The layout keeps the escaped names of the synthesized netlist with a
+    # backslash before each bracket
+    @staticmethod
+    def layout_name(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    def layout_spec(self, spec):
+        kind, _, rest = spec.partition(":")
+        if kind == "old":
+            return "old:" + self.layout_spec(rest)
+        return f"pin:{self.layout_name(rest)}" if kind == "pin" else spec
+
     def write_tcl(self, handle):
         handle.write("# ECO 1 cell list, written by eco/eco1_cones.py from the reference and released netlists\n")
         handle.write(f"# {len(self.flops)} registers, {len(self.cells)} gates, {len(self.rewires)} D pins edited\n\n")
         for name, master, clock, output, data in self.flops:
-            handle.write(f"eco_register {{{name}}} {master} {clock} {output} {{{data}}}\n")
+            handle.write(f"eco_register {{{self.layout_name(name)}}} {master} {clock} {output} "
+                         f"{{{self.layout_spec(data)}}}\n")
         for name, master, origin, connections in self.cells:
-            pins = " ".join(f"{pin} {{{spec}}}" for pin, spec in connections.items())
+            pins = " ".join(f"{pin} {{{self.layout_spec(spec)}}}" for pin, spec in connections.items())
             handle.write(f"eco_gate {name} {master} {{{pins}}}\n")
         for pin, spec in self.rewires:
-            handle.write(f"eco_rewire {{{pin}}} {{{spec}}}\n")
+            handle.write(f"eco_rewire {{{self.layout_spec(pin)}}} {{{self.layout_spec(spec)}}}\n")
 
 
 def main():
