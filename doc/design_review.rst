@@ -145,3 +145,44 @@ its RTL was changed.
      - Placed timing within 5% of the period is too loose for this grade, and the set's own extraction reads about 5 ps less setup than the sign-off's.
      - The grade was placed until its slack was within 1.5% of the period, and it was closed with enough setup slack that the set's flat timing meets too.
      - Placed slack of -1.5 ps (``make GRADE=1188 place``); ``make GRADE=1188 handoff-check``, where the set's flat setup at SS is +27.65 ps.
+
+ECO 1 review
+------------
+
+The plan for ECO 1 (FRAME_DONE and FRAME_COUNT on both released grades) was
+read against the requirements before its patch and script were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - EC-1
+     - high
+     - ``status_clear`` reaches the core one and two ``clk`` edges after the clear is judged, so a FRAME_DONE set at the end edge in the same logic as bits 0 to 5 is wiped by a clear judged while the frame is still in flight, on either phase of ``E0``.
+     - FRAME_DONE has a clear register of its own, and three hold flops block its clear for the three edges after the set, so a clear judged at or before ``E_end`` never wipes it (specification, section ECO 1).
+     - Bench run frame_edges: clears and reads at every offset from two edges before to two edges after ``E_end``, for ``E_end`` on and between ``axil_clk`` edges, on both grades' RTL and in each ECO's sign-off.
+   * - EC-2
+     - high
+     - Copying whole cones pulls the curve table's read multiplexer, several hundred cells and the 768 curve nets that feed the broadcast, into the patch.
+     - Only the 21 new registers are copied with their cones, and a cone stops at any net of the same structure in the released netlist. The read data and the responses are edited in front of their D pins.
+     - The cell list (193 and 190 cells) and the frozen figures against the targets in the run records of ECO 1; the sign-off's equivalence of each ECO's layout with the resynthesized patched RTL.
+   * - EC-3
+     - medium
+     - The locked tall-frame bench expects STATUS without FRAME_DONE, so it fails on the patched RTL unless patched too.
+     - The tall-frame bench is patched like the sign-off bench (``eco/eco1_tall_frames.patch``) and checks FRAME_DONE and FRAME_COUNT at the end of each run. The released configurations keep the locked files unpatched.
+     - ``make ECO=1 tall-frames`` and ``make GRADE=1188 ECO=1 tall-frames`` in each ECO's ``make signoff``; the unpatched benches in the released configurations' sign-off.
+   * - EC-4
+     - medium
+     - Each configuration must include the locked limits of its own name.
+     - ``signoff/callanderine_ltm_eco1.toml`` and ``signoff/callanderine_ltm_1188_eco1.toml`` include the two ECO limits files, copied from the lock.
+     - The lock check of both ECO configurations, in CI and in each whole sign-off.
+   * - EC-5
+     - medium
+     - The counter's wrap and upper bits cannot be reached in simulation (65,536 frames of at least 46,336 cycles).
+     - A SymbiYosys proof from a free start state covers the wrap, the reset and the read path, and three mutants (saturation at 0xFFFF, bit 16 of the read data, a count in reset) must fail it.
+     - ``make ECO=1 counter-proof``, in CI and in both ECOs' ``make signoff``.

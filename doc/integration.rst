@@ -288,6 +288,30 @@ next TUSER, so that frame is lost. Back-to-back
 frames at exactly this blanking were run bit exact at 16 and at 1,088 lines
 (runs workload and tall frames).
 
+Frame completion
+----------------
+
+From release 1.2, both grades report finished frames in STATUS.FRAME_DONE (bit
+7) and FRAME_COUNT (0x00C), so the driver need not catch BUSY as it falls
+(interface description, section Frame completion). A driver that tracks the
+frames it sent can work as follows:
+
+1. Read FRAME_COUNT once after ``rst_n``, or take 0, and keep it as the last
+   count seen.
+2. Poll STATUS, or read FRAME_COUNT, at any rate. Bits 15:0 of FRAME_COUNT
+   minus the last count, modulo 65,536, is the number of frames that ended
+   since the last read. At the minimum frame of 46,336 cycles the counter wraps
+   after about 2.9 s at 1.0625 GHz and 2.6 s at 1.1875 GHz, so read it at
+   least that often.
+3. Clear FRAME_DONE by writing 0x80 to STATUS when you want a fresh flag. A
+   clear that races the end of a frame can leave FRAME_DONE set for that
+   frame, but never clears a frame that ended before the clear was judged.
+
+A frame that ``rst_n`` cuts short is neither counted nor flagged, and
+``rst_n`` clears both. ``axil_rst_n`` alone keeps both, so the count survives a
+reset of the AXI4-Lite side. Release 1.0 and 1.1 read bit 7 as 0 and answer
+DECERR at 0x00C, which a driver can use to tell the releases apart.
+
 Curve updates
 -------------
 

@@ -101,7 +101,8 @@ address        name              access  reset     contents
 =============  ================  ======  ========  ===========================================
 0x000          CTRL              RW      0x2       bit 0 ENABLE, bit 1 CURVE_UPDATE
 0x004          HEIGHT            RW      0x010     bits 11:0 frame height in lines
-0x008          STATUS            RW1C    0x0       sticky bits 6:0, read-only bits 9:8
+0x008          STATUS            RW1C    0x0       sticky bits 7:0, read-only bits 9:8
+0x00C          FRAME_COUNT       RO      0x0       bits 15:0 frames ended normally, modulo 65,536
 0x100-0x1FC    CURVE[c][s]       RW      none      curve ``c``, segment ``s`` at ``0x100 + 32c + 4s``:
                                                    bits 11:0 offset, bits 23:16 slope
 =============  ================  ======  ========  ===========================================
@@ -119,6 +120,7 @@ bit   name             set when
 5     CURVE_BYPASS     a frame with ENABLE = 1 ran in bypass because the
                        curves were not ready
 6     CURVE_REFUSED    a curve write was refused
+7     FRAME_DONE       a frame ended normally
 8     BUSY             (read only) a frame is in flight
 9     CURVES_INVALID   (read only) a curve write was refused since the last
                        CTRL write that set CURVE_UPDATE while idle
@@ -126,6 +128,29 @@ bit   name             set when
 
 Writing 1 to a sticky bit clears it. If a bit is set in the same cycle as it
 is cleared, it stays set.
+
+Frame completion
+~~~~~~~~~~~~~~~~
+
+FRAME_DONE and FRAME_COUNT tell you that frames have finished without catching
+BUSY as it falls. Release 1.2 adds them to both speed grades. In releases 1.0
+and 1.1, bit 7 of STATUS reads 0 and 0x00C is outside the map.
+
+A frame ends normally when it reaches its end edge ``E_end = E0 + 1024 (H +
+29) + 256`` without an ``rst_n`` in between. Every such frame sets FRAME_DONE and
+adds one to FRAME_COUNT, and a read that samples STATUS or FRAME_COUNT at
+``E_end`` or later sees the frame. A read that samples before ``E_end`` does not.
+
+A write of 1 to FRAME_DONE that is judged at or before a frame's ``E_end`` never
+clears that frame's FRAME_DONE, and one judged after ``E_end`` does. So a clear
+that races the end of a frame can leave FRAME_DONE set, but never loses a
+frame. ``E_end - E0`` is even, so ``E_end`` can fall on either phase of
+``axil_clk``, and both rules hold on either phase.
+
+FRAME_COUNT counts modulo 65,536 and bits 31:16 read 0. A write to FRAME_COUNT
+is answered OKAY, whatever WSTRB holds, and changes nothing. Only ``rst_n``
+clears FRAME_DONE and FRAME_COUNT. A frame that ``rst_n`` cuts short neither
+sets FRAME_DONE nor counts.
 
 Curve writes
 ~~~~~~~~~~~~
@@ -192,13 +217,15 @@ one sampled at ``F + 1`` is ignored. ``axil_rst_n`` acts the same way on
 reset              clears                                              keeps
 =================  ==================================================  ==================================
 ``rst_n`` alone    the frame in flight, the pixel pipeline, the        CTRL, HEIGHT, CURVES_INVALID, the
-                   memory controllers, STATUS bits 0 to 5 and BUSY.    curve tables
+                   memory controllers, STATUS bits 0 to 5, FRAME_DONE  curve tables
+                   and BUSY, FRAME_COUNT.
                    ``m_axis_tvalid`` is 0 during reset. Input is
                    ignored until a TUSER pixel arrives after reset.
 ``axil_rst_n``     the AXI4-Lite slave (an open transaction is         the curve tables, the frame in
 alone              dropped with no response), CTRL, HEIGHT,            flight (which runs on the settings
                    CURVE_REFUSED and CURVES_INVALID. All READY and     sampled at its TUSER), STATUS
-                   VALID outputs of the slave are 0 during reset.      bits 0 to 5 and BUSY
+                   VALID outputs of the slave are 0 during reset.      bits 0 to 5, FRAME_DONE and BUSY,
+                                                                       FRAME_COUNT
 =================  ==================================================  ==================================
 
 Both clocks must run while either reset is asserted.

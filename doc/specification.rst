@@ -405,6 +405,56 @@ would choose pin places put each pin on its rectangle in the released
 abstract, and its abstract must equal the released one in size and in every
 pin. Every grade keeps its own rows in the run record of sign-off figures.
 
+ECO 1
+~~~~~
+
+ECO 1 adds STATUS bit 7 FRAME_DONE and the read-only FRAME_COUNT register at
+0x00C (interface description, section Frame completion) to both grades, as
+release 1.2. The RTL change is ``eco/eco1_rtl.patch``, which touches
+``frame_ctrl``, ``ctrl_regs`` and the top. The pixel path and the latency do
+not change.
+
+Both new items belong to the core domain. ``frame_ctrl`` counts a frame at the
+edge at which BUSY falls, one edge before ``E_end``, and sets FRAME_DONE at the
+same edge, so a read that samples at ``E_end`` sees both. A clear of STATUS
+reaches the core on the two edges after the ``axil_clk`` edge that judges it,
+so a clear judged at ``E_end - 2`` would wipe the new FRAME_DONE at ``E_end``
+if nothing held it off. Three hold flops therefore block clears of FRAME_DONE
+for the three edges after the set. A clear judged at or before ``E_end`` acts at
+``E_end + 2`` at the latest, inside the hold, and one judged after ``E_end`` acts
+at ``E_end + 3`` or later. ``ctrl_regs`` keeps the clear bit in a register of its
+own beside the six of bits 0 to 5.
+
+The ECO is a script on each grade's released final database. Synthesis of the
+patched RTL with the released settings gives the reference netlist, which has
+21 registers that the released netlist lacks: the 16 count bits, FRAME_DONE, its
+three hold flops and the clear register. ``eco/eco1_cones.py`` copies each new
+register with its fan-in cone, except where a net of the same structure already
+exists in the released netlist, and edits the read data bits 15:0, the read
+response and the write response in front of their D pins. The curve table's
+read multiplexer therefore stays as it is. ``eco/eco1.tcl`` adds the cells,
+places them in free sites beside their connections with every released cell
+locked, joins each new register to the nearest leaf of its clock and stitches
+it into the nearest chain of its clock, repairs timing on the touched nets
+alone, routes the nets whose pins changed, and fills the rows again.
+
+The ECO's own targets follow from the trial run of the cell list, which gave
+193 cells for the 1.0625 GHz grade and 190 for the 1.1875 GHz grade (21
+registers, 118 or 115 copied gates and 54 gates in front of the edited D pins).
+
+================  ======  ===========================================================
+figure            target  derivation
+================  ======  ===========================================================
+cells added       230     the cell list plus 20% for the buffers of the repair
+cells removed     0       no released gate loses its loads, since every edit goes in
+                          front of a D pin
+cells resized     0       released cells are locked and kept out of the repair
+cells moved       0       as above
+nets rerouted     800     about 350 nets gain or lose pins (one for each new cell and
+                          the released nets that the new cells read), and the
+                          router may rip up as many neighbours again
+================  ======  ===========================================================
+
 Implementation limits
 ---------------------
 

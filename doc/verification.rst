@@ -651,6 +651,86 @@ while the lane's R2 base differed at 14,334 edges. The bench is locked, so
 the directed jobs of ``make engine-compare`` answer this mutant instead, and
 the sign-off's own check still counts it as a survivor.
 
+ECO 1
+-----
+
+ECO 1 adds FRAME_DONE and FRAME_COUNT (interface description, section Frame
+completion). The locked benches expect neither, so each ECO runs patched
+copies: ``eco/eco1_bench.patch`` for the sign-off bench and
+``eco/eco1_tall_frames.patch`` for the tall-frame bench, applied by ``make
+ECO=1 eco-sources`` into ``build/eco1/src`` with the RTL patch. The released
+configurations keep running the locked files as they are.
+
+The patched bench's register model keeps FRAME_DONE and the count, ends a
+frame after any clear judged at the same edge, and lets a read that samples
+at ``E_end`` see the frame. Every STATUS read of the nine released runs now
+expects FRAME_DONE where a frame has ended, and most runs also read
+FRAME_COUNT. The ``axil`` run takes 0x00C off its list of unmapped
+addresses. Three runs are new, so each ECO's bench has 12 runs, which is the
+sign-off's limit:
+
+===================  =========  ==============================================================
+run                  edges      checks
+===================  =========  ==============================================================
+``frame_done``       186,109    four frames of 16 lines, the second in bypass: the count steps
+                                by one a frame, writes to FRAME_COUNT change nothing, FRAME_DONE
+                                clears only with bit 7 and WSTRB bit 0, a read at the edge where
+                                one frame ends and the next starts sees FRAME_DONE with BUSY 0,
+                                and writes of 0x00C to 0x00F with all 16 WSTRB values answer
+                                OKAY and change nothing, in flight and idle
+``frame_edges``      649,903    14 frame ends: a clear of FRAME_DONE judged and a read of STATUS
+                                and FRAME_COUNT sampled at each offset from two edges before to
+                                two edges after ``E_end``, for ``E_end`` on and between
+                                ``axil_clk`` edges
+``frame_resets``     238,371    ``axil_rst_n`` three times in mid-frame, with a read of STATUS,
+                                a read of FRAME_COUNT or a write to FRAME_COUNT at the first
+                                edge that takes it, both values kept, and a frame that ends
+                                while the slave is in reset still counted; ``rst_n`` three
+                                times with the same accesses at ``F + 2``, reading 0; a frame
+                                cut in its flush sets nothing
+===================  =========  ==============================================================
+
+The edges are those of ``make ECO=1 bench`` on the first grade's patched RTL
+at 0.941 ns, equal at 0.842 ns on the grade's. The patched tall-frame bench
+expects FRAME_DONE from the first frame's end, checks FRAME_COUNT before, in
+and after each frame, and ends each run with FRAME_COUNT equal to its number of
+frames.
+
+Fourteen faults planted by hand in the patched RTL while the bench was written
+were each caught by at least one run, among them FRAME_DONE set one edge early
+or late, the hold of clears one edge short, missing or one edge long, a reset
+that keeps FRAME_DONE or the count, WSTRB ignored on the clear, and a write of
+0x00C that clears FRAME_DONE. These faults are not kept as tests. The
+unpatched benches fail on the patched RTL, and the patched benches fail on
+the released RTL.
+
+Counter proof
+~~~~~~~~~~~~~
+
+The count's wrap and its upper bits need 65,536 frames, which no simulation
+reaches. ``make ECO=1 counter-proof`` proves with SymbiYosys
+(``tests/eco/counter_proof.sby``), on the patched ``frame_ctrl`` and
+``ctrl_regs`` tied as the top ties them and from a free start state, that:
+
+=================  ============================================================
+assertion          proves
+=================  ============================================================
+``count_cleared``  with ``rst_n`` low at an edge, the next count is 0, whatever
+                   the end condition
+``count_stepped``  a normal end gives the count plus one, modulo 65,536
+``count_wrapped``  a normal end from 0xFFFF gives 0
+``count_held``     with ``rst_n`` high and no end, the count is unchanged
+``read_data``      a read of 0x00C returns ``{16'd0, frame_count}`` ...
+``read_upper``     ... with bits 31:16 at 0 ...
+``read_okay``      ... and the response OKAY, whatever the other inputs
+=================  ============================================================
+
+Two engines prove them, k-induction and ABC's PDR, and a cover task shows
+that each case occurs. Three mutants must each fail both engines on the
+assertion that their ``Expect`` line names: the count saturating at 0xFFFF,
+bit 16 of the read data taken from the count, and an end counted in reset. All
+three fail, and the target runs in about 10 s.
+
 Readings of the documents
 -------------------------
 
@@ -702,6 +782,15 @@ What is not checked
   ``tests/grade/engine_proof.sby``; no tool checks that composition.
 - The grade's mutant 28 survives the sign-off's check. Only the directed
   jobs of ``make engine-compare`` catch it, not the bench.
+- The ECO's count wrap in simulation, which needs 65,536 frames. The counter
+  proof covers it on the RTL.
+- An ``rst_n`` whose clearing window holds a frame's ``E_end``, a read and a
+  write accepted at one edge with FRAME_DONE or FRAME_COUNT, and STATUS or
+  FRAME_COUNT in the three edges after ``rst_n`` is first sampled 0.
+- The counter proof ties both units to one clock, so the crossing of the count
+  from ``clk`` into the ``axil_clk`` read path rests on timing analysis. It
+  proves the read at ``reg_read_data``, not at the port, and takes a normal end
+  to be BUSY falling, so a fault in the end logic itself is left to the bench.
 - The assertions run on the RTL only, because the gate-level runs carry none.
   The random-start runs and the seeded faults are not part of ``make bench``,
   CI or the sign-off.
