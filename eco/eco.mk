@@ -28,7 +28,7 @@ $(sort $(filter $(ECO1_SRC)/%,$(DESIGN_FILES) $(BENCH_SOURCES))): $(ECO1_SRC)/pa
 # Every stage that reads the patched units waits for them
 ifneq ($(ECO),)
 $(SYNTH_DIR)/inputs.stamp $(BENCH_DIR)/inputs.stamp $(TALL_DIR)/inputs.stamp $(EQUIV_DIR)/inputs.stamp: $(ECO1_SRC)/patched
-signoff-ci xcheck: $(ECO1_SRC)/patched
+signoff-ci xcheck design-files: $(ECO1_SRC)/patched
 endif
 
 # Sign-off of the ECO after the released grade's
