@@ -20,10 +20,12 @@ record                                   stage reached       WNS      TNS      h
 ``grade_1188_signoff.rst``               whole sign-off      +34.0    0        +7.5   0            0    56.5% of the core
 ``release_1_1.rst``, 1.0625 GHz          release             +31.1    0        +4.4   0            0    7,314.8 um2 cells, 54.9% of the core
 ``release_1_1.rst``, 1.1875 GHz          release             +34.0    0        +7.5   0            0    7,947.4 um2 cells, 56.5% of the core
+``eco1.rst``, 1.0625 GHz                 whole sign-off      +31.1    0        +4.3   0            0    7,337.7 um2 cells, 55.0% of the core
+``eco1.rst``, 1.1875 GHz                 whole sign-off      +34.0    0        +7.5   0            0    7,970.6 um2 cells, 56.5% of the core
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
-The two records of the 1.1875 GHz grade and its row of release 1.1 time it
-at 842 ps, and the rest at 941 ps. The WNS of synthesis is its own estimate of the layout. Hold is not timed
+The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
+time it at 842 ps, and the rest at 941 ps. The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built, and is at FF once it is. The figures of the
 whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
 leaves out the rule classes that stock blocks break too.

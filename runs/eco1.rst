@@ -1,0 +1,129 @@
+ECO 1: FRAME_DONE and FRAME_COUNT
+==================================
+
+ECO 1 adds STATUS bit 7 FRAME_DONE and the FRAME_COUNT register at 0x00C to
+both released grades (specification, section ECO 1). It was made on each
+grade's released final database by ``make ECO=1 eco`` and ``make GRADE=1188
+ECO=1 eco``, and signed off under signoff/callanderine_ltm_eco1.toml and
+signoff/callanderine_ltm_1188_eco1.toml. The runs below were made in the
+project's folder on commit 719a639, after the released final databases had
+been rebuilt there with their release checksums (``e1d92b78...`` and
+``619f2572...``).
+
+Patch and cell list
+-------------------
+
+=====================================  ==============  ==================
+item                                   1.0625 GHz      1.1875 GHz
+=====================================  ==============  ==================
+RTL patch, lines added / removed       53 / 5          the same patch
+bench patches, lines added / removed   337 / 38        the same patches
+registers of the reference netlist     9,301 (+21)     9,932 (+21)
+fan-in nets found in the layout        37              39
+copied gates                           118             115
+gates in front of the 20 D pins        54              54
+cells added, with the repair's         197             194
+cells removed, resized, moved          0, 0, 0         0, 0, 0
+nets rerouted                          634             475
+nets whose pins changed                343             348
+=====================================  ==============  ==================
+
+The 21 registers are the 16 count bits, FRAME_DONE, its three hold flops and
+the clear register. A first cell list copied every cone back to registers and
+ports, 157 gates. The second one stops each cone at a net whose
+structure (cells without drive or flavor, buffers passed through) equals a
+released net, which left 118 gates. Most of them are the frame-end compare,
+which the reference netlist builds otherwise than the released one, the 16-bit
+increment and the write decode of the clear register. The 54 gates in front of
+the D pins decode reads of 0x008 and 0x00C and writes of 0x00C and add the
+count and FRAME_DONE to read data bits 15:0, so the curve table's read
+multiplexer and its nets are not touched.
+
+The router rerouted about as many neighbours of the new cells as it routed
+changed nets. On the first grade the counter's cells sit among the remap
+lanes, next to the frame controller's slot and cycle registers, and the lane
+nets that pass them were ripped up and routed again. The pictures
+eco/eco1/eco_cells.png and eco/eco1_1188/eco_cells.png show the added cells in
+red and the rerouted nets in blue over the released cells (light grey) and the
+SRAMs (dark grey).
+
+Before and after
+----------------
+
+==========================  ================  ================  ================  ================
+figure                      1.0625 released   1.0625 ECO 1      1.1875 released   1.1875 ECO 1
+==========================  ================  ================  ================  ================
+setup slack, ``func`` SS    +31.1 ps          +31.1 ps          +34.0 ps          +34.0 ps
+hold slack, FF              +4.4 ps           +4.3 ps           +7.5 ps           +7.5 ps
+static IR drop VSS / VDD    1.74% / 1.23%     1.74% / 1.24%     1.96% / 1.40%     1.96% / 1.40%
+power at TT, workload       64.9 mW           64.9 mW           74.3 mW           74.4 mW
+placed cells                47,312            47,509            52,041            52,235
+longest scan chain          293               304               316               324
+window register wires       16.05 um          16.05 um          12.13 um          12.13 um
+mutants, all and control    28 of 30, 18/20   28 of 30, 18/20   27 of 30, 18/20   27 of 30, 18/20
+==========================  ================  ================  ================  ================
+
+The worst setup paths of both ECOs are the released ones, a lane's R1 slope to
+its R2 stage (lane 19 and lane 22). The first grade's worst hold path is
+still ``scan_in[20]`` into its first flop, 0.1 ps less than released. The
+cause was not traced, and the leaves that took the 21 new sinks are a likely
+one. The grade's is the
+released chain hop ``read_data[28]`` to ``read_data[23]`` of delay-line
+wrapper 1.
+
+A first run of the script repaired new paths to 5 ps of hold, and on the
+1.1875 GHz grade the new chain hop from ``broadcast_q[36]`` into
+``frame_count[11]`` came out at +4.5 ps in the router's timing, below the
+released +7.5 ps. The script now repairs new paths to 10 ps of hold and 25 ps
+of setup. In the router's own timing the grade's worst ECO path, from
+``cycle[1]`` through the frame-end compare and the increment into
+``frame_count[10]``, stays at +22.4 ps, under the released worst of +27.6 ps
+there, with 32 ps of clock skew against it. The sign-off found no path below
+its released worst of +34.0 ps.
+
+Sign-off
+--------
+
+Both configurations gave SIGNOFF PASS with 30 checks passed; antenna, levels
+and faults do not apply, and the record check wrote the figures that
+runs/signoff.csv now holds. Lines of the reports:
+
+::
+
+  PASS  frozen       9 of 9 items passed
+        note: clock_tree: frozen.except allows 21 changes
+  PASS  goals        9 of 9 items passed
+     cells_added : 197 (at most 230)
+     nets_rerouted : 634 (at most 800)
+  PASS  equiv        6 of 6 items passed
+  SIGNOFF PASS callanderine_ltm_eco1: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS callanderine_ltm_1188_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The first sign-off of the first grade's ECO failed on four checks, which led
+to the fixes above. The new registers had been named without the backslash
+that the layout puts before each bracket, so the extraction's and the power
+run's netlist did not match (57 nets partly extracted, power and IR not run),
+and the copied cones met 14 AXI4-Lite input ports directly instead of behind
+their input buffers. A bench of 13 runs also exceeded the sign-off's limit of
+12, so the FRAME_COUNT strobe checks were folded into the ``frame_done`` run.
+
+Project checks
+--------------
+
+=====================  ===================================  ===================================
+check                  1.0625 GHz ECO 1                     1.1875 GHz ECO 1
+=====================  ===================================  ===================================
+``checks``             scan shift through 32 chains of      scan shift through 32 chains of
+                       9,301 flops; four-state reset on     9,932 flops; four-state reset on
+                       RTL and netlist; SLVT 3.1%           RTL and netlist; SLVT 4.0%
+``window-wires``       300 registers, 16.05 um at most      300 registers, 12.13 um at most
+``tall-frames``        both runs bit exact, FRAME_COUNT     both runs bit exact, FRAME_COUNT
+                       checked                              checked
+``handoff-check``      92 passed, abstract equal to the     92 passed, abstract equal to the
+                       released LEF (215 pins)              released LEF (215 pins)
+``counter-proof``      both engines pass, 3 mutants caught  the same units, the same result
+=====================  ===================================  ===================================
+
+Not checked: the ECO's own worst path in the sign-off's timing (only the
+worst path of each check is reported), and a placement of the counter outside
+the lane area, which would likely reroute fewer neighbours.
