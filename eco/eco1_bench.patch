@@ -306,7 +306,26 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with three 
  
      // Named bits only
      reg_write(ADDR_CTRL, 32'hffff_ffff);
-@@ -1472,6 +1508,284 @@
+@@ -1383,6 +1419,18 @@
+     reg_expect(ADDR_CURVE + 12'h0fc, 32'h0012_0345);
+     note("register map and unmapped addresses checked");
+ 
++    // Addresses one bit above the byte lanes away from FRAME_COUNT
++    // Each is outside the map but 0x10C, a curve register, so a decode of
++    // 0x00C that ignores one address bit answers one of them OKAY.
++    for (int bit_index = 4; bit_index < 12; bit_index++) begin
++      if (bit_index == 8) continue;
++      reg_expect(ADDR_FRAME_COUNT ^ 12'(1 << bit_index), 32'h0, DECERR);
++      reg_write(ADDR_FRAME_COUNT ^ 12'(1 << bit_index), 32'hffff_ffff, 4'hf, DECERR);
++    end
++    reg_expect(ADDR_FRAME_COUNT, 32'h0);
++    reg_expect(ADDR_STATUS, 32'h0);
++    note("addresses one bit away from FRAME_COUNT checked");
++
+     // WSTRB on CTRL and HEIGHT
+     reg_write(ADDR_CTRL, 32'h0, 4'b1110);
+     reg_expect(ADDR_CTRL, 32'h3);
+@@ -1472,6 +1520,284 @@
      note("held responses checked");
    endtask
  
@@ -591,7 +610,7 @@ ECO 1: the sign-off bench expects STATUS.FRAME_DONE and FRAME_COUNT, with three 
    // Main sequence
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-@@ -1493,6 +1807,9 @@
+@@ -1493,6 +1819,9 @@
        "reset_axil": run_reset_axil();
        "restart": run_restart();
        "axil": run_axil();
