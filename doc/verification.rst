@@ -666,8 +666,10 @@ frame after any clear judged at the same edge, and lets a read that samples
 at ``E_end`` see the frame. Every STATUS read of the nine released runs now
 expects FRAME_DONE where a frame has ended, and most runs also read
 FRAME_COUNT. The ``axil`` run takes 0x00C off its list of unmapped
-addresses. Three runs are new, so each ECO's bench has 12 runs, which is the
-sign-off's limit:
+addresses, and reads and writes the seven unmapped addresses that differ from
+0x00C in one bit from bit 4 up (0x10C is a curve register), each of which
+must answer DECERR. Three runs are new, so each ECO's bench has 12 runs,
+which is the sign-off's limit:
 
 ===================  =========  ==============================================================
 run                  edges      checks
@@ -703,6 +705,21 @@ that keeps FRAME_DONE or the count, WSTRB ignored on the clear, and a write of
 0x00C that clears FRAME_DONE. These faults are not kept as tests. The
 unpatched benches fail on the patched RTL, and the patched benches fail on
 the released RTL.
+
+Mutants of ECO 1
+~~~~~~~~~~~~~~~~
+
+The sign-off's default draw on each ECO's patched RTL gave the released
+results: 28 of 30 and 18 of 20 in control logic with survivors 8, 23, 91 and
+108 on the first grade, 27 of 30 and 18 of 20 with survivors 9, 23, 28, 91 and
+108 on the grade (sections Mutants and Mutants of the grade). None of these
+draws fell in the logic that the patch adds. Two more draws on the first
+grade's ECO, with seeds 2 and 3, were made to probe the new logic. Seed 3's
+mutant 6, the write decode of 0x00C with address bit 7 held at 0, survived,
+because no write went to 0x08C. The ``axil`` run now writes and reads every
+address one bit away from 0x00C, and catches it. The other survivors of those
+draws are in released logic and were not analysed: 1 and 98 of seed 2, and 10,
+18, 24, 92, 98, 102 and 103 of seed 3.
 
 Counter proof
 ~~~~~~~~~~~~~
@@ -782,6 +799,8 @@ What is not checked
   ``tests/grade/engine_proof.sby``; no tool checks that composition.
 - The grade's mutant 28 survives the sign-off's check. Only the directed
   jobs of ``make engine-compare`` catch it, not the bench.
+- The survivors of the probe draws with seeds 2 and 3 on the first grade's
+  ECO (section Mutants of ECO 1), which lie in released logic.
 - The ECO's count wrap in simulation, which needs 65,536 frames. The counter
   proof covers it on the RTL.
 - An ``rst_n`` whose clearing window holds a frame's ``E_end``, a read and a

@@ -8,7 +8,9 @@ ECO=1 eco``, and signed off under signoff/callanderine_ltm_eco1.toml and
 signoff/callanderine_ltm_1188_eco1.toml. The runs below were made in the
 project's folder on commit 719a639, after the released final databases had
 been rebuilt there with their release checksums (``e1d92b78...`` and
-``619f2572...``).
+``619f2572...``). Commit 5caf249 then added the address checks of mutant 6
+below to the bench, which changes no layout, and release 1.2 was built from it
+(run record: Release 1.2).
 
 Patch and cell list
 -------------------
@@ -123,6 +125,12 @@ check                  1.0625 GHz ECO 1                     1.1875 GHz ECO 1
                        released LEF (215 pins)              released LEF (215 pins)
 ``counter-proof``      both engines pass, 3 mutants caught  the same units, the same result
 =====================  ===================================  ===================================
+
+Two more mutant draws on the first grade's ECO (seeds 2 and 3) probed the new
+logic. Seed 3's mutant 6, the write decode of 0x00C with address bit 7 held at
+0, survived the bench of 719a639, because no write went to 0x08C. The ``axil``
+run of 5caf249 writes and reads every unmapped address one bit away from
+0x00C and catches it (``signoff run ... --only mutants --seed 3``).
 
 Not checked: the ECO's own worst path in the sign-off's timing (only the
 worst path of each check is reported), and a placement of the counter outside
