@@ -22,6 +22,8 @@ record                                   stage reached       WNS      TNS      h
 ``release_1_1.rst``, 1.1875 GHz          release             +34.0    0        +7.5   0            0    7,947.4 um2 cells, 56.5% of the core
 ``eco1.rst``, 1.0625 GHz                 whole sign-off      +31.1    0        +4.3   0            0    7,337.7 um2 cells, 55.0% of the core
 ``eco1.rst``, 1.1875 GHz                 whole sign-off      +34.0    0        +7.5   0            0    7,970.6 um2 cells, 56.5% of the core
+``release_1_2.rst``, 1.0625 GHz ECO 1    release             +31.1    0        +4.3   0            0    7,337.7 um2 cells, 55.0% of the core
+``release_1_2.rst``, 1.1875 GHz ECO 1    release             +34.0    0        +7.5   0            0    7,970.6 um2 cells, 56.5% of the core
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
