@@ -19,13 +19,14 @@ command                                     time      result
                                                       passed: exit 0
 ``signoff run`` of callanderine_ltm_eco1    692 s     SIGNOFF PASS under the release bars, 31 passed
 with ``--release``
+``signoff run`` of                          745 s     SIGNOFF PASS under the release bars, 31 passed
+callanderine_ltm_1188_eco1 with
+``--release``
 ==========================================  ========  ================================================
 
 The release bars were not applied to callanderine_ltm and
-callanderine_ltm_1188 in this release, and the run of
-callanderine_ltm_1188_eco1 with ``--release`` had not ended when this record
-was written. The two released configurations are unchanged since release 1.1,
-where both passed under the release bars.
+callanderine_ltm_1188 in this release. The two released configurations are
+unchanged since release 1.1, where both passed under the release bars.
 
 The released final DEFs came out byte for byte equal to their releases'
 (sha256 ``e1d92b786dafd6ab...`` and ``619f2572212726a1...``). The ECOs' final
