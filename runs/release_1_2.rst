@@ -22,11 +22,20 @@ with ``--release``
 ``signoff run`` of                          745 s     SIGNOFF PASS under the release bars, 31 passed
 callanderine_ltm_1188_eco1 with
 ``--release``
+``signoff run`` of callanderine_ltm with    893 s     SIGNOFF PASS under the release bars, 30 passed
+``--release``
+``signoff run`` of callanderine_ltm_1188    628 s     SIGNOFF PASS under the release bars, 30 passed
+with ``--release``
 ==========================================  ========  ================================================
 
-The release bars were not applied to callanderine_ltm and
-callanderine_ltm_1188 in this release. The two released configurations are
-unchanged since release 1.1, where both passed under the release bars.
+The runs under the release bars read the layouts, netlists and views that
+the two ``make`` runs had built in the same checkout. The last lines of the
+two released configurations' runs::
+
+   SIGNOFF PASS callanderine_ltm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS callanderine_ltm_1188: 30 passed; not applicable: frozen, antenna, levels, faults
+
+So all four configurations of release 1.2 passed under the release bars.
 
 The released final DEFs came out byte for byte equal to their releases'
 (sha256 ``e1d92b786dafd6ab...`` and ``619f2572212726a1...``). The ECOs' final
