@@ -67,11 +67,26 @@ mutants, all and control    28 of 30, 18/20   28 of 30, 18/20   27 of 30, 18/20 
 
 The worst setup paths of both ECOs are the released ones, a lane's R1 slope to
 its R2 stage (lane 19 and lane 22). The first grade's worst hold path is
-still ``scan_in[20]`` into its first flop, 0.1 ps less than released. The
-cause was not traced, and the leaves that took the 21 new sinks are a likely
-one. The grade's is the
-released chain hop ``read_data[28]`` to ``read_data[23]`` of delay-line
-wrapper 1.
+still ``scan_in[20]`` into ``u_reduce_g1.history[6]``, 0.1 ps less than
+released. The input delay of a ``clk`` port is referred to a register's clock
+pin, and with the new sinks the sign-off's effective SDC names another pin
+(``u_reduce_g2.column_inner[4]`` in place of lane 3's ``window_q[6]``), whose
+clock arrives 0.4 ps later at FF. The new sinks also load the root buffer, so
+the capture clock arrives 0.4 ps later too. The arrival grew by 0.5 ps and the
+required time by 0.4 ps, as the hold reports of both sign-off runs under the
+release bars show:
+
+==========================  ===========  ===========
+``scan_in[20]`` path, FF    released     ECO 1
+==========================  ===========  ===========
+input external delay        121.2 ps     121.6 ps
+data arrival                159.1 ps     159.6 ps
+data required               154.8 ps     155.2 ps
+slack                       +4.4 ps      +4.3 ps
+==========================  ===========  ===========
+
+The grade's worst hold path is the released chain hop ``read_data[28]`` to
+``read_data[23]`` of delay-line wrapper 1.
 
 A first run of the script repaired new paths to 5 ps of hold, and on the
 1.1875 GHz grade the new chain hop from ``broadcast_q[36]`` into
