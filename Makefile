@@ -245,7 +245,7 @@ endif
 ifeq ($(ECO),)
 SIGNOFF_STEPS += eco-signoff
 else
-SIGNOFF_STEPS := checks window-wires tall-frames handoff-check counter-proof
+SIGNOFF_STEPS := checks window-wires tall-frames handoff-check counter-proof timing-excerpt
 endif
 
 signoff: $(FINAL_GDS) handoff

@@ -147,6 +147,29 @@ logic. Seed 3's mutant 6, the write decode of 0x00C with address bit 7 held at
 run of 5caf249 writes and reads every unmapped address one bit away from
 0x00C and catches it (``signoff run ... --only mutants --seed 3``).
 
-Not checked: the ECO's own worst path in the sign-off's timing (only the
-worst path of each check is reported), and a placement of the counter outside
-the lane area, which would likely reroute fewer neighbours.
+The sign-off reports only the worst path of each check, so ``make ECO=1
+timing-excerpt`` (part of each ECO's ``make signoff`` after release 1.2) times
+the ECO's final database with the sign-off's own parasitics and lists the
+worst paths through the cells that the ECO added, which are the cells that the
+released final DEF does not place (197 and 194). Run on the build of the
+release 1.2 checkout:
+
+==============================  ====================================  ====================================
+worst path through added cells  1.0625 GHz ECO 1                      1.1875 GHz ECO 1
+==============================  ====================================  ====================================
+setup, ``func`` SS              +194.2 ps, ``slot[0]`` to             +43.9 ps, ``slot[8]`` to
+                                ``frame_count[15]``                   ``frame_count[15]``
+hold, ``func`` FF               +12.3 ps, chain hop from              +14.2 ps, chain hop from
+                                ``frame_done_hold[2]``                ``frame_done`` to ``frame_count[3]``
+released worst, setup / hold    +31.1 / +4.4 ps                       +34.0 / +7.5 ps
+==============================  ====================================  ====================================
+
+The grade's worst ECO path is the frame-end compare and increment, which the
+router's own timing put at +22.4 ps. It has 9.9 ps more than the grade's
+released worst in the sign-off's parasitics. Every new chain hop keeps at
+least 12.3 ps of hold, so the restitched chains are not the thin ones. The
+excerpt stops with an error when no cell was added, which a run given the
+ECO's own DEF as the released one showed.
+
+Not checked: a placement of the counter outside the lane area, which would
+likely reroute fewer neighbours.

@@ -150,6 +150,11 @@ else
 EXCERPT_MODE_SDC = $$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC))
 endif
 
+# An ECO's excerpt also gives the worst paths through the cells it added
+ifneq ($(ECO),)
+EXCERPT_ECO_ENV = EXCERPT_RELEASED_DEF=$(RELEASED_LAYOUT_DIR)/8_final.def
+endif
+
 .PHONY: timing-excerpt
 
 timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl
@@ -157,7 +162,7 @@ timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl
 	@for mode in func shift; do \
 	  echo "timing-excerpt: $$mode"; \
 	  env LAYOUT_DIR=$(CHECKS_LAYOUT_DIR) LAYOUT_THREADS=4 EXCERPT_PARASITICS=$(SIGNOFF_OUT)/parasitics \
-	    EXCERPT_SDC=$(EXCERPT_MODE_SDC) EXCERPT_MODE=$$mode $(ROUTER) scripts/timing_excerpt.tcl \
+	    EXCERPT_SDC=$(EXCERPT_MODE_SDC) EXCERPT_MODE=$$mode $(EXCERPT_ECO_ENV) $(ROUTER) scripts/timing_excerpt.tcl \
 	    > $(EXCERPT_DIR)/$$mode.log 2>&1 || { tail -5 $(EXCERPT_DIR)/$$mode.log; exit 1; }; \
 	  grep -q '^excerpt: done' $(EXCERPT_DIR)/$$mode.log || { echo "timing-excerpt: $$mode did not finish"; exit 1; }; \
 	  grep -A5 '^excerpt: ' $(EXCERPT_DIR)/$$mode.log | grep -v '^--' | grep -v 'excerpt: done' > $(EXCERPT_DIR)/$$mode.txt; \

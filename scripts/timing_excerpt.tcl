@@ -75,4 +75,41 @@ if {$mode eq "shift"} {
     }
   }
 }
+# Worst paths through the cells that an ECO added
+# The added cells are those of the final database that the released final
+# DEF does not place.
+if {[info exists ::env(EXCERPT_RELEASED_DEF)]} {
+  set released {}
+  set def [open $::env(EXCERPT_RELEASED_DEF)]
+  while {[gets $def line] >= 0} {
+    if {[regexp {^\s*- (\S+) \S+ .*\+ (PLACED|FIXED)} $line -> name]} {
+      dict set released $name 1
+    }
+  }
+  close $def
+  if {![dict size $released]} {
+    error "excerpt: no placed component in $::env(EXCERPT_RELEASED_DEF)"
+  }
+  set eco_pins {}
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [dict exists $released [$inst getName]]} {
+      continue
+    }
+    incr added
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {![get_property $pin is_register_clock]} {
+        lappend eco_pins $pin
+      }
+    }
+  }
+  puts "excerpt: $mode, [dict size $released] released components, $added cells added, [llength $eco_pins] of their pins"
+  if {!$added} {
+    error "excerpt: no cell added to the released layout"
+  }
+  foreach {corner delay} {ss max ff min} {
+    path_lines "$mode $corner $delay, five worst through added cells" \
+      [lrange [find_timing_paths -corner $corner -path_delay $delay -through $eco_pins -group_path_count 5 -sort_by_slack] 0 4]
+  }
+}
 puts "excerpt: done"
