@@ -173,6 +173,10 @@ module mutant_compare_tb;
                block_outputs[65:34], block_outputs[33:32], block_outputs[31:0],
                mutant_outputs[65:34], mutant_outputs[33:32], mutant_outputs[31:0]);
       seeds_done = seeds_done + 1;
+
+      // Stop at the falling edge, so the watch has counted this edge too. A
+      // watched register that drives a pin differs first at this same edge.
+      @(negedge clk);
       finish_run();
     end
   end
