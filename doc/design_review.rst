@@ -164,13 +164,13 @@ read against the requirements before its patch and script were written.
    * - EC-1
      - high
      - ``status_clear`` reaches the core one and two ``clk`` edges after the clear is judged, so a FRAME_DONE set at the end edge in the same logic as bits 0 to 5 is wiped by a clear judged while the frame is still in flight, on either phase of ``E0``.
-     - FRAME_DONE has a clear register of its own, and three hold flops block its clear for the three edges after the set, so a clear judged at or before ``E_end`` never wipes it (specification, section ECO 1).
-     - Bench run frame_edges: clears and reads at every offset from two edges before to two edges after ``E_end``, for ``E_end`` on and between ``axil_clk`` edges, on both grades' RTL and in each ECO's sign-off.
+     - FRAME_DONE has a clear register of its own, and three hold flops hold off the first edge of its clear for the two edges after the set and the second edge for three, so a clear judged at or before ``E_end`` never wipes it, and one judged later acts on its first edge (specification, section ECO 1). Release 1.2 held off both edges for three, which left a STATUS read taken with a clear judged at ``E_end + 1`` one edge late; release 1.2.1 corrects it.
+     - Bench run frame_edges: clears and reads at every offset from two edges before to two edges after ``E_end``, for ``E_end`` on and between ``axil_clk`` edges, with STATUS reads taken at the same edge as six of the clears, on both grades' RTL and in each ECO's sign-off.
    * - EC-2
      - high
      - Copying whole cones pulls the curve table's read multiplexer, several hundred cells and the 768 curve nets that feed the broadcast, into the patch.
-     - Only the 21 new registers are copied with their cones, and a cone stops at any net of the same structure in the released netlist. The read data and the responses are edited in front of their D pins.
-     - The cell list (193 and 190 cells) and the frozen figures against the targets in the run records of ECO 1; the sign-off's equivalence of each ECO's layout with the resynthesized patched RTL.
+     - Only the 22 new registers are copied with their cones, and a cone stops at any net of the same structure in the released netlist. The read data and the responses are edited in front of their D pins.
+     - The cell list (207 and 190 cells) and the frozen figures against the targets in the run records of ECO 1; the sign-off's equivalence of each ECO's layout with the resynthesized patched RTL.
    * - EC-3
      - medium
      - The locked tall-frame bench expects STATUS without FRAME_DONE, so it fails on the patched RTL unless patched too.

@@ -306,6 +306,11 @@ frames it sent can work as follows:
 3. Clear FRAME_DONE by writing 0x80 to STATUS when you want a fresh flag. A
    clear that races the end of a frame can leave FRAME_DONE set for that
    frame, but never clears a frame that ended before the clear was judged.
+   A STATUS read taken at the same edge as a clear returns the bit as the
+   clear leaves it. Release 1.2 could still return it set when the clear was
+   judged one ``clk`` edge after the frame's end, and release 1.2.1 corrects
+   that, so use release 1.2.1 if your driver reads STATUS together with the
+   clear.
 
 A frame that ``rst_n`` cuts short is neither counted nor flagged, and
 ``rst_n`` clears both. ``axil_rst_n`` alone keeps both, so the count survives a

@@ -419,16 +419,28 @@ edge at which BUSY falls, one edge before ``E_end``, and sets FRAME_DONE at the
 same edge, so a read that samples at ``E_end`` sees both. A clear of STATUS
 reaches the core on the two edges after the ``axil_clk`` edge that judges it,
 so a clear judged at ``E_end - 2`` would wipe the new FRAME_DONE at ``E_end``
-if nothing held it off. Three hold flops therefore block clears of FRAME_DONE
-for the three edges after the set. A clear judged at or before ``E_end`` acts at
-``E_end + 2`` at the latest, inside the hold, and one judged after ``E_end`` acts
-at ``E_end + 3`` or later. ``ctrl_regs`` keeps the clear bit in a register of its
-own beside the six of bits 0 to 5.
+if nothing held it off. Three hold flops therefore hold off the first edge of
+a clear for the two edges after the set and its second edge for the three
+edges after it. A clear judged at or before ``E_end`` reaches FRAME_DONE at
+``E_end + 2`` at the latest, inside the hold. One judged after ``E_end`` acts
+on its first edge, at ``E_end + 2`` or later, so a STATUS read taken at the
+same edge as the clear already sees FRAME_DONE cleared. A fourth flop keeps
+the clear of the edge before, which tells the two edges of a clear apart.
+Two clears are judged at least two ``axil_clk`` edges apart, because the
+slave takes one transaction at a time, so a clear that follows no clear is on
+its first edge. ``ctrl_regs`` keeps the clear bit in a register of its own
+beside the six of bits 0 to 5.
+
+Release 1.2 held off both edges of a clear for three edges. A clear judged at
+``E_end + 1``, with ``E_end`` between ``axil_clk`` edges, then cleared
+FRAME_DONE only at ``E_end + 3``, the edge at which a STATUS read taken with
+it samples, so that read returned FRAME_DONE still set. Release 1.2.1 makes
+the ECO again with the first edge held off for two edges.
 
 The ECO is a script on each grade's released final database. Synthesis of the
 patched RTL with the released settings gives the reference netlist, which has
-21 registers that the released netlist lacks: the 16 count bits, FRAME_DONE, its
-three hold flops and the clear register. ``eco/eco1_cones.py`` copies each new
+22 registers that the released netlist lacks: the 16 count bits, FRAME_DONE, its
+three hold flops, the flop that keeps the last clear, and the clear register. ``eco/eco1_cones.py`` copies each new
 register with its fan-in cone, except where a net of the same structure already
 exists in the released netlist, and edits the read data bits 15:0, the read
 response and the write response in front of their D pins. The curve table's
@@ -438,9 +450,12 @@ locked, joins each new register to the nearest leaf of its clock and stitches
 it into the nearest chain of its clock, repairs timing on the touched nets
 alone, routes the nets whose pins changed, and fills the rows again.
 
-The ECO's own targets follow from the trial run of the cell list, which gave
-193 cells for the 1.0625 GHz grade and 190 for the 1.1875 GHz grade (21
-registers, 118 or 115 copied gates and 54 gates in front of the edited D pins).
+The ECO's own targets follow from the trial run of the cell list of release
+1.2, which gave 193 cells for the 1.0625 GHz grade and 190 for the 1.1875 GHz
+grade (21 registers, 118 or 115 copied gates and 54 gates in front of the
+edited D pins). The list of release 1.2.1 has 207 and 190 cells (22 registers,
+136 or 115 copied gates and 49 or 53 gates in front of the D pins), and the
+targets were kept.
 
 ================  ======  ===========================================================
 figure            target  derivation

@@ -134,7 +134,7 @@ ECO 1: STATUS bit 7 FRAME_DONE and the FRAME_COUNT register at 0x00C
  );
  
    // Decode a start at the pins
-@@ -118,4 +121,34 @@
+@@ -118,4 +121,42 @@
  
    assign status_core = status_q;
  
@@ -153,18 +153,26 @@ ECO 1: STATUS bit 7 FRAME_DONE and the FRAME_COUNT register at 0x00C
 +
 +  // Keep FRAME_DONE
 +  // A clear reaches this domain on the two edges after the one that judges
-+  // it, so the set holds clears off for three edges. A clear judged at or
-+  // before the idle edge then never wipes the frame that just ended.
++  // it. One judged at or before the idle edge must not wipe the frame that
++  // just ended, and one judged later must wipe it on its first edge, so that
++  // a read taken with it already sees the bit cleared. The set therefore holds
++  // off the first edge of a clear for two edges and its second edge for three.
++  // Two clears are always judged at least two axil_clk edges apart, so a
++  // clear with no clear at the edge before is on its first edge.
 +  reg [2:0] frame_done_hold;
-+  wire      frame_done_wipe = frame_done_clear & ~|frame_done_hold;
++  reg       frame_done_clear_last;
++  wire      frame_done_wipe = frame_done_clear & ~|frame_done_hold[1:0] &
++                              ~(frame_done_hold[2] & frame_done_clear_last);
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
-+      frame_done_hold <= 3'd0;
-+      frame_done      <= 1'b0;
++      frame_done_hold       <= 3'd0;
++      frame_done_clear_last <= 1'b0;
++      frame_done            <= 1'b0;
 +    end else begin
-+      frame_done_hold <= {frame_done_hold[1:0], frame_ends};
-+      frame_done      <= (frame_done & ~frame_done_wipe) | frame_ends;
++      frame_done_hold       <= {frame_done_hold[1:0], frame_ends};
++      frame_done_clear_last <= frame_done_clear;
++      frame_done            <= (frame_done & ~frame_done_wipe) | frame_ends;
 +    end
 +  end
 +

@@ -16,7 +16,7 @@ start = "build/layout/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_frame_ctrl.frame_count*", "u_frame_ctrl.frame_done*", "u_ctrl_regs.frame_done_clear_q*"]
-reason = "the 21 registers that ECO 1 adds join leaves of the released clock tree"
+reason = "the 22 registers that ECO 1 adds join leaves of the released clock tree"
 
 # Targets of the ECO, derived in the specification's section ECO 1
 [[goal]]
