@@ -415,7 +415,8 @@ is kept for what it checks of the interface.
 Mutant comparison
 ~~~~~~~~~~~~~~~~~
 
-Every survivor of both draws is kept as a patch in ``tests/mutants``, with the
+Every survivor of both draws, and of the probe draw with seed 3 on ECO 1
+(section Mutants of ECO 1), is kept as a patch in ``tests/mutants``, with the
 outcome that its comparison must have (``Expect``) and a signal that the
 mutant changes (``Watch``). To run them, run this from the project's root::
 
@@ -461,23 +462,39 @@ The defaults are 24 seeds of eight frames (``COMPARE_SEEDS`` and
 ``COMPARE_FRAMES``). With them, each comparison ran 192 frames, of which 55
 were cut by a core reset and 24 dropped at an illegal height, with 15
 AXI4-Lite resets, 8,274 accesses and 9,496,023 edges. The whole target took
-1 minute 54 seconds in one run and 2 minutes 11 seconds in another.
+1 minute 54 seconds in one run and 2 minutes 11 seconds in another, with the
+seven patches of the default and seed 2 draws. With the seven patches of ECO 1's
+seed 3 draw added, the 14 comparisons took 439 s together in one run of ``make
+mutant-compare``, which gave the counts below.
 
-===============  ==========================================  =====================  ==================================
-patch            watched signal                              edges where it         outcome
-                                                             differed
-===============  ==========================================  =====================  ==================================
-``default_8``    ``u_level2_memory.u_lvl_c_wrap.read_data``  8,869,003, all X       agrees at every edge
-``default_23``   ``u_pyramid_builder.u_reduce_g1.history``   289,375                agrees at every edge
-``default_91``   ``u_level1_memory.g1_write_q``              44,848, and 880 X      agrees at every edge
-``default_108``  ``u_coef_store.l1_coef``                    7,515,958, and         agrees at every edge
-                                                             58,253 X
-``seed2_1``      ``u_delay_line.macros[1].request``          244,213                agrees at every edge
-``seed2_98``     ``u_level1_memory.g2_tap4_live_q``          73,223, and 879 X      agrees at every edge
-``default_105``  ``u_remap_engine.r2_valid_q``               30,571                 differs at edge 30,592 of seed 1,
-                                                                                    the first output pixel (000
-                                                                                    against xxx)
-===============  ==========================================  =====================  ==================================
+A run ends at the falling ``clk`` edge after the first difference at the pins,
+so the watch has counted that edge too. A watched register that drives a pin
+itself, such as ``awready_q`` of mutant 103, differs first at that same edge.
+
+=================  ==========================================  =====================  ==================================
+patch              watched signal                              edges where it         outcome
+                                                               differed
+=================  ==========================================  =====================  ==================================
+``default_8``      ``u_level2_memory.u_lvl_c_wrap.read_data``  8,869,003, all X       agrees at every edge
+``default_23``     ``u_pyramid_builder.u_reduce_g1.history``   289,375                agrees at every edge
+``default_91``     ``u_level1_memory.g1_write_q``              44,848, and 880 X      agrees at every edge
+``default_108``    ``u_coef_store.l1_coef``                    7,515,958, and         agrees at every edge
+                                                               58,253 X
+``seed2_1``        ``u_delay_line.macros[1].request``          244,213                agrees at every edge
+``seed2_98``       ``u_level1_memory.g2_tap4_live_q``          73,223, and 879 X      agrees at every edge
+``eco_seed3_10``   ``u_window_gen.store_word``                 4,965,586              agrees at every edge
+``eco_seed3_18``   ``u_remap_engine.b1_valid_q``               7,041,761, and 2 X     agrees at every edge
+``eco_seed3_24``   ``u_coef_store.l1_coef``                    4,792,933, and         agrees at every edge
+                                                               28,529 X
+``eco_seed3_92``   ``u_level2_memory.g3_write_slot_q``         1,218,187              agrees at every edge
+``eco_seed3_98``   ``u_pyramid_builder.g1_tap0_live_q``        397,176                agrees at every edge
+``eco_seed3_102``  ``u_level1_memory.o2_write_slot_q``         323,736, and 942 X     agrees at every edge
+``eco_seed3_103``  ``u_axil_slave.awready_q``                  1, an X                differs at edge 6 of seed 1,
+                                                                                      AWREADY x against 1
+``default_105``    ``u_remap_engine.r2_valid_q``               30,572                 differs at edge 30,592 of seed 1,
+                                                                                      the first output pixel (000
+                                                                                      against xxx)
+=================  ==========================================  =====================  ==================================
 
 For mutant 8 every difference is an X, because the SRAM model drives X in the
 cycle after one without an access and the mutant's read register loads it.
@@ -487,78 +504,160 @@ loads from level-1 windows whose words are not yet written after power-up.
 
 The survivors cannot be seen at the pins, for these reasons.
 
-========  =====================================  ==============================================
-draw      mutant                                 why no pin can see it
-========  =====================================  ==============================================
-default   8: ``enable_q`` stuck at 1 in          The level-2 wrapper's read register then also
-          ``read_q`` of ``u_lvl_c_wrap``         loads in the cycle after one without an
-                                                 access, with the macro's output of that idle
-                                                 cycle, so a read is held only until the next
-                                                 idle cycle instead of until the next read.
-                                                 Every reader of ``u_lvl_c`` data samples it
-                                                 exactly three cycles after its own request:
-                                                 the G2 and G3 merges, the G3 taps, the L2
-                                                 column and the O3 rows. Taps loaded in slots
-                                                 without those reads feed no G3 write, live O3
-                                                 row or L2 job in either design.
-default   23: ``frame_busy`` stuck at 1 in the   The G1 reduce then also strobes while idle,
-          strobe of ``u_reduce_g1``              where ``cycle`` rests at 255 after a frame.
-                                                 After a core reset it rests at 0, where the
-                                                 mutant does not strobe. Only the column
-                                                 registers and the five-column history move,
-                                                 never the output, which needs a column phase
-                                                 that cycle 255 does not have. G1 row 0 is
-                                                 made in slot 2 from columns strobed in that
-                                                 slot, with the first columns mirrored onto
-                                                 them, so nothing from the idle time is used.
-default   91: reset lost for ``g1_write_q``      A core reset while the flag is set (from cycle
-                                                 22 of an even slot from 2 to H to cycle 21 of
-                                                 the next slot) leaves it set, and the next
-                                                 frame then writes level-1 words 251 to 255 in
-                                                 cycles 2 to 18 of slot 0, with the last word
-                                                 read and a stale G1 value. No other access of
-                                                 the level-1 memory falls in those cycles. At a
-                                                 frame start these words hold the previous
-                                                 frame's data anyway, and the frame writes every
-                                                 G1, O1 and O2 row before it reads it. The one
-                                                 older row that is read, the O1 row above the
-                                                 top in slot 29, is replaced by the live row.
-default   108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every tag that
-                                                 leaves the engine, also of jobs that no slot
-                                                 enabled, and of a level-0 window repeated in a
-                                                 cycle without a job. The collapse adds each
-                                                 level's coefficient one cycle after its own
-                                                 job arrives, when both designs hold the same
-                                                 value, and a repeated window gives the same
-                                                 coefficient and center pixel. The other loads
-                                                 reach O0, O1 and O2 values that are neither
-                                                 sent, written nor taken live in those cycles.
-                                                 With assertions on, the arrival check of
-                                                 ``coef_store`` fires at once.
-seed 2    1: phase 5 also requests delay-line    Macro 1 then makes an extra read, at the
-          macro 1 while it reads macro 0         address of the macro 0 word, in a cycle when
-                                                 no stream uses macro 1. Every reader of macro
-                                                 1 samples its data three cycles after its own
-                                                 request, or five for the window row, and no
-                                                 extra read returns inside such a wait, so the
-                                                 extra word is never taken.
-seed 2    98: latch condition of                 The flag then follows the scheduler one cycle
-          ``g2_tap4_live_q`` inverted            late instead of being latched at cycle 21, so
-                                                 it takes the next slot's value in cycles 1 to
-                                                 21. There it serves only the last five G2
-                                                 columns of the slot before. The flag marks an
-                                                 input slot, which changes only between slots
-                                                 H - 1 and H, while G2 rows are built in even
-                                                 slots (``4j + 6``), so a G2 slot and the slot
-                                                 after it always agree.
-========  =====================================  ==============================================
+==========  =====================================  ==============================================
+draw        mutant                                 why no pin can see it
+==========  =====================================  ==============================================
+default     8: ``enable_q`` stuck at 1 in          The level-2 wrapper's read register then also
+            ``read_q`` of ``u_lvl_c_wrap``         loads in the cycle after one without an
+                                                   access, with the macro's output of that idle
+                                                   cycle, so a read is held only until the next
+                                                   idle cycle instead of until the next read.
+                                                   Every reader of ``u_lvl_c`` data samples it
+                                                   exactly three cycles after its own request:
+                                                   the G2 and G3 merges, the G3 taps, the L2
+                                                   column and the O3 rows. Taps loaded in slots
+                                                   without those reads feed no G3 write, live O3
+                                                   row or L2 job in either design.
+default     23: ``frame_busy`` stuck at 1 in the   The G1 reduce then also strobes while idle,
+            strobe of ``u_reduce_g1``              where ``cycle`` rests at 255 after a frame.
+                                                   After a core reset it rests at 0, where the
+                                                   mutant does not strobe. Only the column
+                                                   registers and the five-column history move,
+                                                   never the output, which needs a column phase
+                                                   that cycle 255 does not have. G1 row 0 is
+                                                   made in slot 2 from columns strobed in that
+                                                   slot, with the first columns mirrored onto
+                                                   them, so nothing from the idle time is used.
+default     91: reset lost for ``g1_write_q``      A core reset while the flag is set (from cycle
+                                                   22 of an even slot from 2 to H to cycle 21 of
+                                                   the next slot) leaves it set, and the next
+                                                   frame then writes level-1 words 251 to 255 in
+                                                   cycles 2 to 18 of slot 0, with the last word
+                                                   read and a stale G1 value. No other access of
+                                                   the level-1 memory falls in those cycles. At a
+                                                   frame start these words hold the previous
+                                                   frame's data anyway, and the frame writes every
+                                                   G1, O1 and O2 row before it reads it. The one
+                                                   older row that is read, the O1 row above the
+                                                   top in slot 29, is replaced by the live row.
+default     108: ``c_valid_q`` stuck at 1          ``coef_store`` then loads every tag that
+                                                   leaves the engine, also of jobs that no slot
+                                                   enabled, and of a level-0 window repeated in a
+                                                   cycle without a job. The collapse adds each
+                                                   level's coefficient one cycle after its own
+                                                   job arrives, when both designs hold the same
+                                                   value, and a repeated window gives the same
+                                                   coefficient and center pixel. The other loads
+                                                   reach O0, O1 and O2 values that are neither
+                                                   sent, written nor taken live in those cycles.
+                                                   With assertions on, the arrival check of
+                                                   ``coef_store`` fires at once.
+seed 2      1: phase 5 also requests delay-line    Macro 1 then makes an extra read, at the
+            macro 1 while it reads macro 0         address of the macro 0 word, in a cycle when
+                                                   no stream uses macro 1. Every reader of macro
+                                                   1 samples its data three cycles after its own
+                                                   request, or five for the window row, and no
+                                                   extra read returns inside such a wait, so the
+                                                   extra word is never taken.
+seed 2      98: latch condition of                 The flag then follows the scheduler one cycle
+            ``g2_tap4_live_q`` inverted            late instead of being latched at cycle 21, so
+                                                   it takes the next slot's value in cycles 1 to
+                                                   21. There it serves only the last five G2
+                                                   columns of the slot before. The flag marks an
+                                                   input slot, which changes only between slots
+                                                   H - 1 and H, while G2 rows are built in even
+                                                   slots (``4j + 6``), so a G2 slot and the slot
+                                                   after it always agree.
+ECO seed 3  10: ``store_read_q`` of the window     The level-0 window store is then also read
+            generator stuck at 1                   where the window is off: in slots 0 to 24, in
+                                                   cycles 0 to 13 of slot 25 and from cycle 14
+                                                   of slot H + 29. A read changes no word, and
+                                                   the writes still follow ``store_write_q``.
+                                                   Only the read register and the level-0
+                                                   sliding window differ there. Every level-0
+                                                   job (slots 29 to H + 28) and every write-back
+                                                   takes columns read from cycle 14 of a window
+                                                   slot to cycle 10 of the next, which both
+                                                   designs read alike. The windows of the other
+                                                   cycles enter the engine with ``job_valid`` at
+                                                   0, so no coefficient is stored from them.
+ECO seed 3  18: ``r3_valid_q`` of the remap        ``b1_valid_q`` is then 1 from the first edge
+            engine stuck at 1                      after a core reset, and ``coef_valid`` is 1
+                                                   from edge F + 4 on. This is default mutant 108
+                                                   except at edges R + 2 to F + 3 of each core
+                                                   reset, where ``coef_valid`` is 0 as in the
+                                                   RTL, because no job reaches the engine before
+                                                   slot 22 of a frame that starts at F + 2 or
+                                                   later.
+                                                   The mutant's extra loads of ``coef_store`` are
+                                                   a subset of those of mutant 108, and the reason
+                                                   given for 108 holds for each of them.
+ECO seed 3  24: bit 6 of ``l1_coef`` stuck at 1    The bit is then set from the cycle after each
+            in its hold path                       level-1 coefficient until the next one. The
+                                                   coefficient of column x arrives in cycle
+                                                   4x + 20, and the collapse adds it to the
+                                                   expanded O2 at the next edge, before the hold
+                                                   path has set the bit. In the odd slots 27 to
+                                                   H + 25 every column has its level-1 job, so
+                                                   every O1 value there is right. Only those
+                                                   slots write O1 rows, and only they take O1
+                                                   live for a sent pixel (``o1_minus`` in slot
+                                                   29, ``o1_plus`` in the odd slots 29 to H + 25).
+                                                   Slot H + 27 takes the stored row instead.
+ECO seed 3  92: boundary condition of              The register then loads the scheduler's next
+            ``g3_write_slot`` inverted             value in every cycle but 1023, so it holds
+                                                   slot t + 1's value from cycle 4 of slot t. The
+                                                   level-2 memory latches it in cycle 55, and
+                                                   uses it only for G3 writes, which a slot
+                                                   ``t = 8j + 6`` (14 to H + 6) makes from cycle
+                                                   59 to cycle 43 of slot t + 1. The value
+                                                   depends only on t >> 3, which t and t + 1
+                                                   share in such a slot. It differs in the slots
+                                                   ``8j + 7`` and in slot 0, where no G3 row is
+                                                   written.
+ECO seed 3  98: boundary condition of              The flag then also loads a slot early, so the
+            ``g1_tap0_live`` inverted              pyramid builder latches it in cycle 12 of slot
+                                                   1 and not of slot 2. Slot 1 writes no G1 row
+                                                   and builds no G2 row. In slot 2, G1 row 0 then
+                                                   takes its top tap from the phase 1 read of the
+                                                   delay line instead of the live row. That read
+                                                   is of line 2 itself, word w in cycle 6w + 6,
+                                                   one cycle after phase 0 wrote the same word in
+                                                   the same macro. It returns exactly the written
+                                                   word, and both shift registers give pixel
+                                                   3w + k at the strobe of cycle 6w + 13 + 2k.
+ECO seed 3  102: latch condition of                The register then follows the scheduler one
+            ``o2_write_slot_q`` inverted           cycle late except in cycle 84, so it takes
+                                                   slot t + 1's value in cycles 1 to 84 of slot
+                                                   t + 1. There it serves only the last O2 writes
+                                                   of slot t (words 234 to 254 in cycles 1 to
+                                                   81). O2 rows are written in the slots
+                                                   ``4j + 2`` (22 to H + 18), and the value
+                                                   depends only on t >> 2, which t and t + 1
+                                                   share in such a slot.
+==========  =====================================  ==============================================
 
-These six mutants remain a weakness of the tests. No run of the bench fails
-on them, the reasons above are arguments and not proofs, and the comparison
-shows only that its random stimulus did not tell them apart from the RTL.
-``make signoff`` runs the comparison after the sign-off, but it is not part of
-``make bench``, CI or the sign-off's own mutant check, which still counts the
-six as survivors.
+Mutant 103 of ECO 1's seed 3 draw (the AXI4-Lite reset no longer sets
+``awready_q``) can be seen at ``s_axil_awready``. An ``axil_rst_n`` sampled 0
+at one ``axil_clk`` edge R only (F = R + 1) clears the slave at edge R + 2
+only. The mutant's ``awready_q`` then takes the value that the dropped
+transaction gives it, which is 0 while an address, a read, BVALID or RVALID is
+pending and no write data is held. AWREADY is then 0 at F + 2 while WREADY and
+ARREADY are 1, although the slave is idle. It returns to 1 one edge later. A
+reset of two or more edges sets ``awready_q`` at its second edge, and every
+AXI4-Lite reset of the sign-off bench lasts 4 or 8 edges, so no run of the
+locked bench fails. The comparison sees the mutant only at power-up, where the
+slave is cleared at one edge from its unknown state (AWREADY X against 1 in
+seed 1). The ``frame_resets`` run of ECO 1's patched bench catches it with
+known values (section ECO 1). That run tests the same ``axil_slave`` as the
+released configurations, whose bench is locked.
+
+The twelve mutants that agree remain a weakness of the tests. No run of the
+bench fails on them, the reasons above are arguments and not proofs, and the
+comparison shows only that its random stimulus did not tell them apart from
+the RTL. ``make signoff`` runs the comparison after the sign-off, but it is
+not part of ``make bench``, CI or the sign-off's own mutant check, which still
+counts the six of the default and seed 2 draws as survivors.
 
 The 1.1875 GHz grade
 --------------------
@@ -663,7 +762,10 @@ configurations keep running the locked files as they are.
 
 The patched bench's register model keeps FRAME_DONE and the count, ends a
 frame after any clear judged at the same edge, and lets a read that samples
-at ``E_end`` see the frame. Every STATUS read of the nine released runs now
+at ``E_end`` see the frame. Next to an ``rst_n`` it judges a read that samples
+at R or R + 1 on the values before the clear and one from R + 3 on the
+cleared values. At R + 2 it judges only the bits that ``rst_n`` keeps (section
+Readings of the documents). Every STATUS read of the nine released runs now
 expects FRAME_DONE where a frame has ended, and most runs also read
 FRAME_COUNT. The ``axil`` run takes 0x00C off its list of unmapped
 addresses, and reads and writes the seven unmapped addresses that differ from
@@ -674,26 +776,78 @@ which is the sign-off's limit:
 ===================  =========  ==============================================================
 run                  edges      checks
 ===================  =========  ==============================================================
-``frame_done``       186,109    four frames of 16 lines, the second in bypass: the count steps
+``frame_done``       186,155    Four frames of 16 lines, the second in bypass. The count steps
                                 by one a frame, writes to FRAME_COUNT change nothing, FRAME_DONE
                                 clears only with bit 7 and WSTRB bit 0, a read at the edge where
                                 one frame ends and the next starts sees FRAME_DONE with BUSY 0,
                                 and writes of 0x00C to 0x00F with all 16 WSTRB values answer
-                                OKAY and change nothing, in flight and idle
-``frame_edges``      649,903    14 frame ends: a clear of FRAME_DONE judged and a read of STATUS
-                                and FRAME_COUNT sampled at each offset from two edges before to
-                                two edges after ``E_end``, for ``E_end`` on and between
-                                ``axil_clk`` edges
-``frame_resets``     238,371    ``axil_rst_n`` three times in mid-frame, with a read of STATUS,
-                                a read of FRAME_COUNT or a write to FRAME_COUNT at the first
-                                edge that takes it, both values kept, and a frame that ends
-                                while the slave is in reset still counted; ``rst_n`` three
-                                times with the same accesses at ``F + 2``, reading 0; a frame
-                                cut in its flush sets nothing
+                                OKAY and change nothing, in flight and idle. A FRAME_COUNT read
+                                taken with a FRAME_COUNT write judged two edges before an end
+                                returns the new count. While idle, a STATUS read taken with a
+                                clear returns FRAME_DONE 0, also when the clear's data comes
+                                six edges after its address, and FRAME_COUNT reads taken with
+                                a clear or a FRAME_COUNT write return the count.
+``frame_edges``      649,955    14 frame ends. A clear of FRAME_DONE is judged and a read of
+                                STATUS and FRAME_COUNT sampled at each offset from two edges
+                                before to two edges after ``E_end``, for ``E_end`` on and
+                                between ``axil_clk`` edges. Seven clears, judged from two
+                                edges before to three edges after ``E_end``, each have a read
+                                of STATUS or FRAME_COUNT taken at their edge. The STATUS reads
+                                see FRAME_DONE only where the clear is judged at or before
+                                ``E_end``, so a read taken with a clear at ``E_end + 1``
+                                between edges returns FRAME_DONE 0. After the last end an
+                                ``rst_n`` of 6 edges clears FRAME_DONE and the count, and
+                                STATUS reads 0 at R + 3.
+``frame_resets``     464,183    ``axil_rst_n`` four times in mid-frame, each dropping an open
+                                access, with a read of STATUS, a read of FRAME_COUNT or a write
+                                to FRAME_COUNT at the first edge that takes it. The fourth is
+                                sampled 0 at one edge only, so a READY output that is not set
+                                to 1 in reset is still 0 at that first edge. This catches
+                                mutant 103 of the sign-off's draw with seed 3, which leaves
+                                ``awready_q`` without its reset. Both values are kept, and a
+                                frame that ends while the slave is in reset still counts. Then
+                                eight ``rst_n`` near the ends of frames 2 to 9 (table below),
+                                each with one read sampled at R, R + 1, R + 2 or R + 3 and
+                                reads of STATUS and FRAME_COUNT from before R to past F + 2 and
+                                ``E_end``. Frames 4 and 6 to 9 have ``E_end`` at R + 1 to
+                                R + 3, and from F + 2 on nothing is set. Frame 2, cut in its
+                                flush, passes its end with nothing set. STATUS is read at
+                                F + 2 after frame 2, and FRAME_COUNT is read or written there
+                                after frames 3, 5 and 9.
 ===================  =========  ==============================================================
 
+The ``rst_n`` resets of ``frame_resets``, with R and F counted on ``clk`` as in
+the other reset runs:
+
+=====  ===========  ======  =================  =============  ============================================
+frame  E_end - R    edges   ``E_end``          read at        wants
+=====  ===========  ======  =================  =============  ============================================
+2      350          200     on an edge         R              FRAME_COUNT 2
+3      0            101     between edges      R + 1          FRAME_COUNT 1, the frame that ended at R
+4      2            1       on an edge         R              STATUS with BUSY and EXTRA_PIXEL
+5      -5           101     on an edge         ``E_end``,     FRAME_COUNT 1, then 0
+                                               R + 3
+6      2            8       between edges      R + 1          STATUS with BUSY and EXTRA_PIXEL
+7      3            1       on an edge         R + 3, which   STATUS 0
+                                               is ``E_end``
+                                               and F + 2
+8      1            1       on an edge         R + 1, which   STATUS with EXTRA_PIXEL and BUSY 0, FRAME_DONE
+                                               is ``E_end``   not judged
+9      3            8       between edges      R + 2          CURVE_REFUSED and CURVES_INVALID, judged on
+                                                              the bits that ``rst_n`` keeps
+=====  ===========  ======  =================  =============  ============================================
+
+Frames 4 and 6 to 9 each have an extra pixel, and frame 9 a refused curve
+write, so STATUS holds bits that ``rst_n`` clears and bits that it keeps when
+the reset comes.
+
 The edges are those of ``make ECO=1 bench`` on the first grade's patched RTL
-at 0.941 ns, equal at 0.842 ns on the grade's. The patched tall-frame bench
+at 0.941 ns, equal at 0.842 ns on the grade's. The cases added for resets at a
+frame's end, for reads taken with clears and for reads next to ``rst_n`` cost
+225,910 edges, most of them in the five frames of ``frame_resets`` that now
+run almost to their end before the reset. The one-edge AXI4-Lite reset and the
+reads taken with clears at ``E_end + 1`` and ``E_end + 3`` fit into frames
+that were already run, so they added no edges. The patched tall-frame bench
 expects FRAME_DONE from the first frame's end, checks FRAME_COUNT before, in
 and after each frame, and ends each run with FRAME_COUNT equal to its number of
 frames.
@@ -702,9 +856,41 @@ Fourteen faults planted by hand in the patched RTL while the bench was written
 were each caught by at least one run, among them FRAME_DONE set one edge early
 or late, the hold of clears one edge short, missing or one edge long, a reset
 that keeps FRAME_DONE or the count, WSTRB ignored on the clear, and a write of
-0x00C that clears FRAME_DONE. These faults are not kept as tests. The
-unpatched benches fail on the patched RTL, and the patched benches fail on
-the released RTL.
+0x00C that clears FRAME_DONE. Nine more faults were planted in a copy of the
+patched RTL for the cases at resets and for reads taken with clears. They, a
+copy of mutant 103 of the draw with seed 3 and the ECO RTL of release 1.2 were
+each run on all 12 runs of the first grade:
+
+=========================================================  =================================  ===============
+fault                                                      failing runs                       earlier bench
+=========================================================  =================================  ===============
+FRAME_DONE kept when its frame's ``E_end`` is R + 2        ``frame_resets`` (frame 4)         passed
+the count kept when its frame's ``E_end`` is R + 2         ``frame_resets`` (frame 4)         passed
+a frame cut with its end in the reset sets FRAME_DONE and  ``frame_resets`` (frame 7)         passed
+counts at F + 2
+an end at the first clearing edge wins over the clear of   ``frame_resets`` (frame 7)         passed
+the count
+FRAME_DONE wiped only at the second ``clk`` edge of a      ``frame_done``, ``frame_edges``    passed
+clear, so a read taken with it sees the old bit
+the count cleared from the ``rst_n`` pin, two edges early  ``frame_resets`` (frame 3, R + 1)  passed
+the count cleared one edge late                            ``frame_resets`` (frame 5, R + 3)  passed
+FRAME_DONE cleared one edge late                           ``frame_edges`` (R + 3),           passed
+                                                           ``frame_resets``
+CURVE_REFUSED read as 0 while the core is in reset         ``reset_core``, ``frame_resets``   failed
+                                                           (frame 9, R + 2)                   ``reset_core``
+a clear judged at ``E_end + 1`` between edges wipes        ``frame_edges`` (frame 9)          passed
+FRAME_DONE only at its second edge (the ECO RTL of
+release 1.2)
+``awready_q`` loaded with its next value in reset          ``frame_resets`` (fourth           passed
+(mutant 103)                                               AXI4-Lite reset)
+=========================================================  =================================  ===============
+
+The earlier bench is the patched bench before these cases were added. The last
+two rows also pass the patched bench as it was before the STATUS read at
+``E_end + 1`` and the one-edge AXI4-Lite reset were added. These faults are
+not kept as tests. The unpatched benches fail on the patched RTL,
+and the patched benches fail on the released RTL. The patched sign-off bench
+fails there in all 12 runs on either grade.
 
 Mutants of ECO 1
 ~~~~~~~~~~~~~~~~
@@ -717,9 +903,17 @@ draws fell in the logic that the patch adds. Two more draws on the first
 grade's ECO, with seeds 2 and 3, were made to probe the new logic. Seed 3's
 mutant 6, the write decode of 0x00C with address bit 7 held at 0, survived,
 because no write went to 0x08C. The ``axil`` run now writes and reads every
-address one bit away from 0x00C, and catches it. The other survivors of those
-draws are in released logic and were not analysed: 1 and 98 of seed 2, and 10,
-18, 24, 92, 98, 102 and 103 of seed 3.
+address one bit away from 0x00C, and catches it. Seed 3's mutant 103 loads
+``awready_q`` of the AXI4-Lite slave with its next value in reset instead of
+1. It survived because every AXI4-Lite reset of the bench lasted several
+edges, and the slave is idle after the first of them, so the register holds 1
+again when the reset ends. The one-edge reset of ``frame_resets`` catches a
+copy of it. The other survivors of those draws are in released logic. Mutants
+1 and 98 of seed 2 are the survivors 1 and 98 of the released seed 2 draw,
+with the same changes, and are answered in section Mutants. Mutants 10, 18,
+24, 92, 98 and 102 of seed 3 cannot be seen at a pin, for the reasons given in
+section Mutants, where each is kept as a patch of ``make mutant-compare``
+beside mutant 103.
 
 Counter proof
 ~~~~~~~~~~~~~
@@ -764,7 +958,23 @@ Where the documents leave a point open, the bench takes these readings.
 - After the B or R handshake the slave is idle, so all three READY outputs
   are 1 at the next ``axil_clk`` edge.
 - A W1C write clears at its judging edge, so a bit whose event is sampled at
-  that same edge stays set.
+  that same edge stays set. A read taken with a write of 1 to FRAME_DONE
+  that is judged after ``E_end`` therefore returns FRAME_DONE 0.
+- A read taken with a write samples at some ``axil_clk`` edge after the
+  judging edge. The cases with FRAME_DONE and FRAME_COUNT place the write
+  where every such edge up to the next TUSER gives the same value.
+- "Cleared at edges R + 2 to F + 1" leaves open whether a read that samples
+  at R + 2 sees the core registers before or after their clear. At R + 2 the
+  bench judges only the STATUS bits that ``rst_n`` keeps (CURVE_REFUSED,
+  CURVES_INVALID and bits 31:10) and bits 31:16 of FRAME_COUNT. A read at R or
+  R + 1 sees the values before the clear, BUSY included, and a read from
+  R + 3 to F + 2 sees them cleared.
+- A frame whose ``E_end`` is R or earlier ends normally, since ``rst_n`` was
+  not sampled 0 between its TUSER and its end. A frame whose ``E_end`` is
+  R + 2 or later is cut. Where ``E_end`` is R + 1 the documents do not say
+  whether the frame counts, so a read that samples at R + 1 is not judged on
+  FRAME_DONE and FRAME_COUNT there. From R + 3 on both read 0 in every case
+  until a later frame ends.
 
 What is not checked
 -------------------
@@ -778,8 +988,9 @@ What is not checked
   the edge of its own clear.
 - When RVALID rises for a read taken with a write. Only the order (BVALID
   first) and the data (the written value) are checked.
-- BUSY and curve writes within three edges after ``rst_n`` is first sampled
-  0. The bench makes no access there.
+- Curve writes within three edges after ``rst_n`` is first sampled 0, and in
+  the released bench any access there. Only the ECO's bench reads STATUS and
+  FRAME_COUNT at those edges.
 - A CTRL or HEIGHT write judged at the edge of a TUSER.
 - Input faults in a bypassed frame, and a TUSER with TVALID at 0 while a
   frame is in flight. The ``restart`` run sends such a TUSER only while the
@@ -799,13 +1010,16 @@ What is not checked
   ``tests/grade/engine_proof.sby``; no tool checks that composition.
 - The grade's mutant 28 survives the sign-off's check. Only the directed
   jobs of ``make engine-compare`` catch it, not the bench.
-- The survivors of the probe draws with seeds 2 and 3 on the first grade's
-  ECO (section Mutants of ECO 1), which lie in released logic.
+- The survivors 10, 18, 24, 92, 98 and 102 of the probe draw with seed 3 on
+  the first grade's ECO (section Mutants). No run of the bench fails on them,
+  and the reasons given there are arguments, not proofs.
 - The ECO's count wrap in simulation, which needs 65,536 frames. The counter
   proof covers it on the RTL.
-- An ``rst_n`` whose clearing window holds a frame's ``E_end``, a read and a
-  write accepted at one edge with FRAME_DONE or FRAME_COUNT, and STATUS or
-  FRAME_COUNT in the three edges after ``rst_n`` is first sampled 0.
+- The ECO's resets at a frame's end cover ``E_end - R`` of -5, 0, 1, 2 and 3
+  (and 350). Offsets 2 and 3 are each run once on each phase of
+  ``axil_clk``, under a reset of 1 edge on one phase and of 8 edges on the
+  other. Offsets -5, 0 and 1 are run once each, and no other offset is run.
+  No FRAME_COUNT read samples at R + 2, where only bits 31:16 are fixed.
 - The counter proof ties both units to one clock, so the crossing of the count
   from ``clk`` into the ``axil_clk`` read path rests on timing analysis. It
   proves the read at ``reg_read_data``, not at the port, and takes a normal end
