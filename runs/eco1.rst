@@ -10,7 +10,9 @@ project's folder on commit 719a639, after the released final databases had
 been rebuilt there with their release checksums (``e1d92b78...`` and
 ``619f2572...``). Commit 5caf249 then added the address checks of mutant 6
 below to the bench, which changes no layout, and release 1.2 was built from it
-(run record: Release 1.2).
+(run record: Release 1.2). Release 1.2.1 corrected the clear of FRAME_DONE
+and made the ECO again on both grades (run record: ECO 1 revision), so the
+figures below are those of release 1.2.
 
 Patch and cell list
 -------------------
