@@ -737,7 +737,8 @@ other numbers: the level-2 SRAM read enable (9, the released 8), the
 frame-busy term of the G1 strobe (23), the level-1 write reset (91) and the
 coefficient valid (108), with the reasons of section Mutants. ``make
 GRADE=1188 mutant-compare`` runs the patches of ``tests/mutants`` on the
-grade's RTL, and all seven end as their ``Expect`` lines say.
+grade's RTL, and all 14 end as their ``Expect`` lines say in the grade's run
+of release 1.2.1 (run record: Release 1.2.1).
 
 Survivor 28 is new: the rounding carry of lane 24's product held at 0. Lane
 24 is a corner of the window, with a weight of 1 in 256 in the blur, so an
