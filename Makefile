@@ -59,6 +59,23 @@ RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) $(if $(GRADE),--cop
 $(if $(wildcard $(DESIGN)),,$(error ECO=$(ECO) has no design file $(DESIGN)))
 endif
 
+# Clock-gated revision
+# LOW_POWER=1 builds the clock-gated revision of the 1.0625 GHz grade into
+# build/low_power from its own design file, which names the patched copies of
+# the changed units, and signs it off under its own configuration. It keeps
+# the first grade's constraints, outline, pins, floorplan and power grid.
+LOW_POWER ?=
+ifneq ($(LOW_POWER),)
+$(if $(GRADE)$(ECO),$(error LOW_POWER=1 builds a revision of the 1.0625 GHz grade alone, so give it no GRADE or ECO))
+DESIGN := low_power/callanderine_ltm_low_power.json
+BUILD := build/low_power
+SIGNOFF_CONFIG := signoff/callanderine_ltm_low_power.toml
+COMMITTED_VIEWS := low_power/views
+README_PICTURES := low_power/doc
+DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
+RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/low_power/src/rtl
+endif
+
 # Design description
 DESIGN_TOP := $(shell $(DESIGN_FIELD) top)
 TOP := $(DESIGN_TOP)
@@ -286,5 +303,8 @@ ci:
 # ECO stages
 -include eco/eco.mk
 -include tests/eco/counter.mk
+
+# Clock-gated revision sources and tests
+-include low_power/low_power.mk
 
 FORCE:
