@@ -38,3 +38,6 @@ ifneq ($(LOW_POWER),)
 $(SYNTH_DIR)/inputs.stamp $(BENCH_DIR)/inputs.stamp $(TALL_DIR)/inputs.stamp $(EQUIV_DIR)/inputs.stamp: $(LOW_POWER_SRC)/patched
 signoff-ci xcheck design-files: $(LOW_POWER_SRC)/patched
 endif
+
+# Tests of the revision
+-include $(wildcard tests/low_power/*.mk)
