@@ -48,8 +48,21 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Turn load enables into clock gates
+# Only the clock-gated revision sets the least bank width. Each bank gets the
+# library's integrated gate on its own load condition, a synchronous reset
+# included, and the gate's test enable is tied low for the scan stage to
+# connect.
+set gate_bits [expr {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] ? $::env(SYNTH_CLOCK_GATE_BITS) : ""}]
+if {$gate_bits ne ""} {
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $gate_bits
+}
+
 # Build
 synthesize -stages $out_dir/stages
+if {$gate_bits ne ""} {
+  write_hints $out_dir/hints
+}
 
 # Write the netlist and reports
 write_netlist $out_dir/$top.v
