@@ -74,6 +74,8 @@ COMMITTED_VIEWS := low_power/views
 README_PICTURES := low_power/doc
 DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
 RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/low_power/src/rtl
+SYNTH_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+SYNTH_CLOCK_GATE_BITS := 4
 endif
 
 # Design description

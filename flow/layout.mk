@@ -21,12 +21,18 @@ LAYOUT_COMMON := flow/platform.tcl flow/layout_views.tcl flow/macros.tcl flow/ch
 # Its stages that would place pins run a script of its own, which puts each
 # pin on its rectangle in the released abstract and then runs the released
 # stage.
-ifneq ($(GRADE),)
+# The clock-gated revision does the same, and its own scan and clock tree
+# stages run the released ones first.
+LAYOUT_OWN_DIR := $(if $(GRADE),$(GRADE_DIR)/flow,$(if $(LOW_POWER),low_power/flow))
+ifneq ($(LAYOUT_OWN_DIR),)
 RELEASED_LEF := views/$(TOP).lef
 LAYOUT_ENV += RELEASED_LEF=$(RELEASED_LEF)
-LAYOUT_COMMON += $(wildcard $(GRADE_DIR)/flow/*.tcl) $(RELEASED_LEF)
+LAYOUT_COMMON += $(wildcard $(LAYOUT_OWN_DIR)/*.tcl) $(RELEASED_LEF)
 endif
-stage_script = $(or $(if $(GRADE),$(wildcard $(GRADE_DIR)/flow/$(1).tcl)),flow/$(1).tcl)
+ifneq ($(LOW_POWER),)
+LAYOUT_COMMON += grade_1188/flow/released_pins.tcl
+endif
+stage_script = $(or $(if $(LAYOUT_OWN_DIR),$(wildcard $(LAYOUT_OWN_DIR)/$(1).tcl)),flow/$(1).tcl)
 
 # Run one stage script, keeping its log
 define layout_stage

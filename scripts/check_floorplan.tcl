@@ -342,6 +342,44 @@ result [expr {$scan_flops > 0 && $chained == $scan_flops}] "scan flops in chains
 result [expr {[llength $chain_faults] == 0}] \
   "chains within $chain_limit flops and one clock domain: [llength $chain_faults] faults [lrange $chain_faults 0 3]"
 
+# Clock gate test enables
+# Shift must clock every flop, so each gate's test enable comes from scan_en
+# through buffers and an even number of inverters.
+proc net_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind driver
+    if {$kind eq "port"} {
+      return [expr {$inversions % 2 ? "~$driver" : $driver}]
+    }
+    if {$kind ne "pin"} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set gates 0
+set gates_off {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  if {[net_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    lappend gates_off [$inst getName]
+  }
+}
+result [expr {[llength $gates_off] == 0}] \
+  "clock gate test enables on scan_en: [expr {$gates - [llength $gates_off]}] of $gates, off [lrange $gates_off 0 3]"
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

@@ -23,6 +23,24 @@ def move_pin(text, pin, edge_x):
     return changed
 
 
+def tie_off_gate(text):
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    gate = re.search(r"^\s*- (\S+) ICG\S+ ", text, re.M)
+    tie = re.search(r"^\s*- (\S+) TIELO\S+ ", text, re.M)
+    if nets is None or gate is None or tie is None:
+        return None
+    pin = "( " + gate.group(1) + " SE )"
+    body = nets.group(1)
+    statements = re.findall(r"^\s*- .*?;\n", body, re.M | re.S)
+    enable = next((net for net in statements if pin in net), None)
+    tied = next((net for net in statements if "( " + tie.group(1) + " L )" in net), None)
+    if enable is None or tied is None:
+        return None
+    body = body.replace(enable, enable.replace(pin, "", 1), 1)
+    body = body.replace(tied, tied.replace("( " + tie.group(1) + " L )", "( " + tie.group(1) + " L ) " + pin, 1), 1)
+    return text[:nets.start(1)] + body + text[nets.end(1):]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -40,6 +58,14 @@ def main():
         ("rotated_macro", rotate_macro(text, "u_dly1"), "FAIL macro u_dly1 upright"),
         ("moved_pin", move_pin(text, "s_axis_tvalid", die_ux - 42), "FAIL pin sides"),
     ]
+
+    # A gate with its test enable tied low, on a layout that has gates and chains
+    tied_gate = tie_off_gate(text)
+    if re.search(r"^\s*- \S+ SDFH", text, re.M):
+        if tied_gate is None:
+            print("bad input tied_gate: no clock gate on scan_en to tie off")
+            return 1
+        cases.append(("tied_gate", tied_gate, "FAIL clock gate test enables on scan_en"))
 
     os.makedirs(args.work, exist_ok=True)
     passed = 0

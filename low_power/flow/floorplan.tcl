@@ -1,0 +1,4 @@
+# Floorplan with the released pins
+
+source grade_1188/flow/released_pins.tcl
+source flow/floorplan.tcl
