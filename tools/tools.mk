@@ -39,13 +39,14 @@ define prove_equivalence
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
   --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(DESIGN_FILES) > $(EQUIV_WORK)/ref.log 2>&1
 @python3 scripts/drop_output.py $(EQUIV_NETLIST) $(SCAN_OUTPUTS) > $(EQUIV_WORK)/in/net.v
-@cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages
+@if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQUIV_WORK)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages; fi
 @libs=$$(for lib in $(LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done); \
   clocks=$$(for clock in $(CLOCKS); do printf "'%s', " $$clock; done); \
   constants=$$(for port in $(SCAN_ENABLES); do printf "%s: 0, " $$port; done); \
   golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_WORK)/in/ref.findings && golden_x=dont_care; \
   sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$${clocks%, }|" \
-    -e "s|@CONSTANTS@|$${constants%, }|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(EQUIV_WORK)/job.yaml
+    -e "s|@CONSTANTS@|$${constants%, }|" -e "s|@GOLDEN_X@|$$golden_x|" tools/equiv.yaml > $(EQUIV_WORK)/job.yaml; \
+  sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$$/\1: \2/p' $(EQUIV_WORK)/in/stages/hints.lec >> $(EQUIV_WORK)/job.yaml
 cd $$(readlink -f $(EQUIV_WORK)); status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
   grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
   test $$status -eq 0 || { echo "equiv: the checker ended with exit $$status, see $(EQUIV_WORK)/eqcheck.log"; exit 1; }
