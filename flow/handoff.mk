@@ -8,7 +8,7 @@ HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO)) handoff
+HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO))$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER)) handoff
 STA ?= sta
 
 # Every session reads the final database with at most four threads
@@ -296,10 +296,10 @@ handoff-check:
 	$(HANDOFF_COMPARE) --flat $(HANDOFF_FLAT) --flat-reference $(HANDOFF_FLAT_REFERENCE) --model $(HANDOFF_MODEL)
 
 # Swap with the released grade
-# Another grade's abstract, and an ECO's, must equal the released one in size and in every
-# pin, so that the SoC can take either, and a copy with one pin moved by
-# 0.1 um must fail.
-ifneq ($(GRADE)$(ECO),)
+# Another grade's abstract, an ECO's and the clock-gated revision's must
+# equal the released one in size and in every pin, so that the SoC can take
+# either, and a copy with one pin moved by 0.1 um must fail.
+ifneq ($(GRADE)$(ECO)$(LOW_POWER),)
 HANDOFF_SWAP_CHECK := python3 scripts/lef_swap_check.py --released views/$(TOP).lef
 
 .PHONY: handoff-swap-check
