@@ -36,11 +36,11 @@ TIMING_VIEW_HOOK := tools/timing_view.tcl
 # value there, so the job turns golden_x to dont_care.
 define prove_equivalence
 @rm -rf $(EQUIV_WORK) && mkdir -p $(EQUIV_WORK)/in
-gatesyn ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
   --findings $(EQUIV_WORK)/in/ref.findings -o $(EQUIV_WORK)/in/ref.v $(DESIGN_FILES) > $(EQUIV_WORK)/ref.log 2>&1
 @python3 scripts/drop_output.py $(EQUIV_NETLIST) $(SCAN_OUTPUTS) > $(EQUIV_WORK)/in/net.v
 @if [ -d $(SYNTH_DIR)/hints ]; then cp -r $(SYNTH_DIR)/hints $(EQUIV_WORK)/in/stages; else cp -r $(SYNTH_DIR)/stages $(EQUIV_WORK)/in/stages; fi
-@libs=$$(for lib in $(LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done); \
+@libs=$$(for lib in $(EQUIV_LIBERTY); do printf "'%s', " "$$(readlink -f $$lib)"; done); \
   clocks=$$(for clock in $(CLOCKS); do printf "'%s', " $$clock; done); \
   constants=$$(for port in $(SCAN_ENABLES); do printf "%s: 0, " $$port; done); \
   golden_x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_WORK)/in/ref.findings && golden_x=dont_care; \
