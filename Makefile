@@ -220,13 +220,14 @@ EQUIV_WORK := $(EQUIV_DIR)/work
 EQUIV_NETLIST := $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
 SCAN_OUTPUTS := scan_out
 SCAN_ENABLES := scan_en
+EQUIV_LIBERTY = $(LIBERTY)
 
 equiv: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.stamp: $(EQUIV_NETLIST) FORCE
 	@scripts/stamp $@ $(EQUIV_NETLIST) $(DESIGN_FILES) tools/equiv.yaml tools/tools.mk scripts/drop_output.py
 
-$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.stamp $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(EQUIV_LIBERTY)
 	@echo "equiv: $(EQUIV_NETLIST) against the RTL"
 	$(prove_equivalence)
 	touch $@
@@ -261,10 +262,17 @@ endif
 
 # The released grade's run goes on to sign off its ECO, whose own run has the
 # ECO's checks
-ifeq ($(ECO),)
+ifeq ($(ECO)$(LOW_POWER),)
 SIGNOFF_STEPS += eco-signoff
-else
+else ifneq ($(ECO),)
 SIGNOFF_STEPS := checks window-wires tall-frames handoff-check counter-proof timing-excerpt
+endif
+
+# The clock-gated revision's run has the first grade's checks and its own
+ifneq ($(LOW_POWER),)
+SIGNOFF_STEPS := checks floorplan-check window-wires tall-frames handoff-check counter-proof timing-excerpt \
+  low-power-gates low-power-equiv-final low-power-engine-proof low-power-assertion-fails low-power-reset-values \
+  low-power-reset-faults
 endif
 
 signoff: $(FINAL_GDS) handoff
@@ -280,17 +288,21 @@ signoff: $(FINAL_GDS) handoff
 # Continuous integration
 # The released grade's steps run first, then each other grade's steps in make
 # calls of that grade, then the ECO's bench on both grades and its counter
-# proof.
+# proof, then the clock-gated revision's bench, reset-value runs, synthesis,
+# placement and early sign-off.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
 CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
 CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=1188+ECO=1:design-files \
   GRADE=1188+ECO=1:signoff-ci
+CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
+  LOW_POWER=1:synth LOW_POWER=1:place LOW_POWER=1:early
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
 	@passed=0; \
-	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))) $(CI_ECO_STEPS); do \
+	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))) $(CI_ECO_STEPS) \
+	    $(CI_LOW_POWER_STEPS); do \
 	  step=$${step/:/ }; step=$${step//+/ }; \
 	  echo "ci: $$step"; \
 	  start=$$SECONDS; \

@@ -41,3 +41,33 @@ endif
 
 # Tests of the revision
 -include $(wildcard tests/low_power/*.mk)
+
+# Equivalence of the final netlist
+# The final netlist holds every flavor that repair chose, so the proof reads
+# the slow libraries of all three.
+.PHONY: low-power-equiv-final
+
+LOW_POWER_FINAL_LIBERTY := $(patsubst $(LIB_DIR)/%.gz,build/lib/%, \
+  $(foreach flavor,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib.gz))) \
+  $(foreach flavor,LVT RVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(flavor)_SS_nldm_2*.lib)) \
+  $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
+
+low-power-equiv-final: $(FINAL_NETLIST)
+	@$(MAKE) --no-print-directory LOW_POWER=1 equiv EQUIV_DIR=$(BUILD)/equiv_final EQUIV_NETLIST=$(FINAL_NETLIST) \
+	  EQUIV_LIBERTY="$(LOW_POWER_FINAL_LIBERTY)"
+
+# Clock gates of the final layout
+# Every gate's test enable must be on scan_en and every flop on a clock from
+# a port or a gate. The sites report gives each gate's place against the box
+# of its flops and the depth of its subtree.
+.PHONY: low-power-gates
+
+LOW_POWER_GATES_DIR := $(BUILD)/gates
+
+low-power-gates: $(FINAL_NETLIST) $(FINAL_DEF) scripts/clock_gates.py scripts/gate_sites.tcl
+	@mkdir -p $(LOW_POWER_GATES_DIR)
+	python3 scripts/clock_gates.py $(FINAL_NETLIST) --require-scan-enable | tee $(LOW_POWER_GATES_DIR)/gates.rpt
+	GATES_DEF=$(FINAL_DEF) GATES_REPORT=$(LOW_POWER_GATES_DIR)/gate_sites.rpt $(ROUTER) scripts/gate_sites.tcl \
+	  > $(LOW_POWER_GATES_DIR)/gate_sites.log 2>&1 || { tail -n 5 $(LOW_POWER_GATES_DIR)/gate_sites.log; exit 1; }
+	@grep -q '^gate sites: done' $(LOW_POWER_GATES_DIR)/gate_sites.log || { echo "low-power-gates: the sites report did not finish"; exit 1; }
+	@grep '^gate sites:' $(LOW_POWER_GATES_DIR)/gate_sites.log | grep -v done

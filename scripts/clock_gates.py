@@ -111,7 +111,24 @@ def main():
     for name in other[:10]:
         print(f"clock gates: flop {name} has a clock from no port or gate")
 
-    wrong = sorted(name for name, gate in gates.items() if gate["test"] != args.scan_enable)
+    # Follow a test enable up through buffers and inverter pairs
+    signal_driver = {}
+    for master, name, pins in cells:
+        if re.match(r"^(BUF|HB|INV|CKINV)", master) and "Y" in pins and "A" in pins:
+            signal_driver[pins["Y"]] = (master.startswith(("INV", "CKINV")), pins["A"])
+
+    def test_source(net):
+        inverted = False
+        for _ in range(64):
+            if net == args.scan_enable:
+                return "~" + net if inverted else net
+            if net not in signal_driver:
+                return net
+            inverting, net = signal_driver[net]
+            inverted ^= inverting
+        return net
+
+    wrong = sorted(name for name, gate in gates.items() if test_source(gate["test"]) != args.scan_enable)
     print(f"clock gates: {len(gates) - len(wrong)} of {len(gates)} gates have their test enable on {args.scan_enable}")
     for name in wrong[:10]:
         print(f"clock gates: gate {name} has its test enable on {gates[name]['test']}")

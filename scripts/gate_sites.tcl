@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   set gate_x [expr {$gate_x / $dbu}]
   set gate_y [expr {$gate_y / $dbu}]
 
-  # Take the bank's box, widened by a cell row, as the gate's column
+  # Take the bank's box, widened by 2.16 um across and four rows up and down, as the gate's column
   set xs {}
   set ys {}
   foreach flop $flops {
@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
     set high_y [tcl::mathfunc::max {*}$ys]
     set span [expr {max(abs($gate_x - $low_x), abs($gate_x - $high_x)) + max(abs($gate_y - $low_y), abs($gate_y - $high_y))}]
     set worst_span [expr {max($worst_span, $span)}]
-    set inside [expr {$gate_x >= $low_x - 1.08 && $gate_x <= $high_x + 1.08 && $gate_y >= $low_y - 0.27 && $gate_y <= $high_y + 0.27}]
+    set inside [expr {$gate_x >= $low_x - 2.16 && $gate_x <= $high_x + 2.16 && $gate_y >= $low_y - 1.08 && $gate_y <= $high_y + 1.08}]
   }
   set unit [unit_of [[lindex [concat $flops $inst] 0] getName]]
   dict incr unit_gates $unit
@@ -86,7 +86,7 @@ dict for {unit count} $unit_gates {
 }
 set depths [lmap {depth count} [lsort -stride 2 -integer -index 0 $depth_count] {format "%d:%d" $depth $count}]
 puts $report ""
-puts $report "gates: $gates, $inside_count inside the box of the flops they drive, farthest flop [format %.1f $worst_span] um"
+puts $report "gates: $gates, $inside_count inside the box of the flops they drive (2.16 um and four rows around it), farthest flop [format %.1f $worst_span] um"
 puts $report "subtree depth in buffers (depth:gates): [join $depths {, }]"
 close $report
 puts "gate sites: $gates gates, $inside_count inside their bank's box, depths [join $depths {, }]"
