@@ -186,3 +186,35 @@ read against the requirements before its patch and script were written.
      - The counter's wrap and upper bits cannot be reached in simulation (65,536 frames of at least 46,336 cycles).
      - A SymbiYosys proof from a free start state covers the wrap, the reset and the read path, and three mutants (saturation at 0xFFFF, bit 16 of the read data, a count in reset) must fail it.
      - ``make ECO=1 counter-proof``, in CI and in both ECOs' ``make signoff``.
+
+Clock-gated revision
+--------------------
+
+The plan for the clock-gated revision of the 1.0625 GHz grade (release 1.3)
+was read against the requirements, the released RTL, the ECO 1 patch and the
+released power figures before its patch and flow were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CG-1
+     - high
+     - No register has an asynchronous reset, so a register behind a gate is reset only if the gate passes an edge in reset. Gated by its load enable alone, ``frame_count`` keeps 3 through an ``rst_n`` and 0x00C reads 3 after it, and HEIGHT keeps 0x438 through an ``axil_rst_n`` while ``curve_update`` stays 0, so the frames after it run without the forced bypass.
+     - A bank with a synchronous reset is gated by its load enable or its reset (specification, section Clock-gated revision).
+     - Runs ``reset_core_values`` and ``reset_axil_values`` (reads of every register's reset value after ``rst_n`` alone and after ``axil_rst_n`` alone, in mid-traffic, with an access in the first cycle after each reset) on the revision's RTL and final netlist in ``make LOW_POWER=1 signoff``, with two seeded faults that each must fail them; the sign-off's four-state reset check and ``make LOW_POWER=1 xcheck`` on the revision.
+   * - CG-2
+     - medium
+     - Loading the window registers only on cycles that carry a coefficient loses their shifts (level 1 at ``cycle[1:0] = 3``, level 2 at ``cycle[2:0] = 3``) and each row's three priming shifts, so no frame is bit exact.
+     - Each bank is gated by its own load condition as the RTL writes it. Only the engine's lane, blur and coefficient stages, which loaded on every edge, get the valid of their stage as a new enable.
+     - The locked bench and both tall-frame runs, bit exact on the revision's RTL in its sign-off; ``make LOW_POWER=1 low-power-engine-proof``, which proves the changed engine equal to the released one on every cycle that carries a coefficient.
+   * - CG-3
+     - medium
+     - Gating the SRAM clocks by their enables lowers the reported total by 16.55 mW only because the views charge 1.345 pJ on every edge whatever the enable, so a goal on the total would be met by a property of the model.
+     - The SRAM clocks stay ungated, and the goal is on standard-cell power (``cell_power_mw``, at most 20.0 mW).
+     - The revision's sign-off with ``cell_power_mw`` against its goal, and the power table by group in the run record of the revision's sign-off.

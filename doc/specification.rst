@@ -470,6 +470,117 @@ nets rerouted     800     about 350 nets gain or lose pins (one for each new cel
                           router may rip up as many neighbours again
 ================  ======  ===========================================================
 
+Clock-gated revision
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is a revision of the 1.0625 GHz grade at lower power. It keeps the
+released outline, pins and pin order, clocks, latency of 29,731 cycles and the
+register map of release 1.2.1, so the SoC can take it in place of the released
+block. Its goal is at most 20.0 mW of standard-cell power at TT on the
+workload (clock, sequential and combinational power together, released 23.83
+mW). SRAM power is recorded but has no goal, and the SRAM clocks stay ungated,
+because the SRAM views charge every clock edge whatever the enable.
+
+The revision's RTL is the released RTL with ``eco/eco1_rtl.patch`` and the
+revision's own ``low_power/low_power_rtl.patch`` on top, applied by make to
+copies in ``build/low_power/src``. Its design file is
+``low_power/callanderine_ltm_low_power.json``, its build folder
+``build/low_power`` and its make variable ``LOW_POWER=1``. The bench is the
+locked bench with the ECO 1 bench patches, and ``low_power/low_power_bench.patch``
+adds the reset-value runs of section Verification of the clock-gated revision
+in the verification document.
+
+Clock gates
+^^^^^^^^^^^
+
+Synthesis turns the load condition of every bank of registers into the
+library's integrated clock gate (``ICGx1_ASAP7_75t_L``). A bank is the set of
+bits that load under one condition as the RTL writes it, so the window
+registers keep their own shift cycles and priming shifts. Where a bank has a
+synchronous reset, the gate's enable is the load condition or the reset, so
+every reset reaches the bank. Each gate's test enable is ``scan_en``, which
+the scan stage connects, so shift clocks every flop. The curve table keeps its
+64 instantiated gates.
+
+A gate pays when the clock power that its bank saves on closed cycles exceeds
+its own. In the trial runs a gated-off flop took 0.03 uW and a flop clocked
+on every edge 1.36 uW on average (1.87 uW in the engine), while an inferred
+gate took 1.17 uW. A bank of ``b`` bits open on a share ``a`` of the cycles
+therefore saves power while ``b (1 - a) 1.33 > 1.17``, or ``b > 0.88 / (1 - a)``.
+The least bank width is 4, which pays for banks open on up to 78% of the
+cycles. The engine's stages are open on 65% of the line's cycles and none of
+the blanking. A least width of 1 gave only eight gates more, on banks of up to
+three bits, and 8 dropped 70 gates of banks with 4 to 7 bits that pay.
+
+Engine enables
+^^^^^^^^^^^^^^
+
+The remap engine's lane stages, broadcast register, g carries, tags, blur tree
+and coefficient register loaded on every edge in the released RTL. In the
+revision each stage loads only on the valid of the stage before it, the valid
+that travels with the job:
+
+==========================================  ==========================
+registers                                   load enable
+==========================================  ==========================
+``window_q`` of each lane, broadcast,       ``job_valid``
+E0 tag
+``r1_*`` of each lane, ``r1_g_q``, R1 tag   E0 valid
+``r2_*``, ``r2_g_q``, R2 tag                R1 valid
+``r3_value``, ``r3_g_q``, R3 tag            R2 valid
+``row_sum_q``, ``b1_g_q``, B1 tag           R3 valid
+``blur_q``, ``b2_g_q``, B2 tag              B1 valid
+``coef_q``, C tag                           B2 valid
+==========================================  ==========================
+
+Each gate takes its enable from a flop beside it. ``window_gen`` keeps 30
+copies of ``job_valid``, one for each lane and one for each broadcast copy.
+Each lane keeps its own E0, R1 and R2 valids (``window_valid_q``,
+``segment_valid_q``, ``product_valid_q``), each copy of the R2 g carry its own
+R1 valid, the blur tree its own R3 and B1 valids and the coefficient unit its
+own B2 valid. These 113 flops carry the valid chain's synchronous reset. The
+released valid chain ``e0_valid_q`` to ``c_valid_q`` stays and drives the g
+carries and tags.
+
+On a cycle without a coefficient the engine's registers now hold the last
+job, so their values differ from the released engine's. The outputs
+``coef`` and ``coef_tag`` equal the released engine's on every cycle with
+``coef_valid`` at 1, and ``coef_store`` reads them only then.
+
+``ctrl_regs`` also gains an assertion under the simulator's guard that two
+clears of FRAME_DONE are judged at least two ``axil_clk`` edges apart, which
+the ECO 1 hold logic needs.
+
+Layout
+^^^^^^
+
+The revision is built by the released layout scripts from its own netlist, as
+a speed grade is: the floorplan and placement put each pin on its rectangle in
+the released abstract, and the power grid and bit-slice placement are the
+released ones. Three stages of its own run the released stage first. The scan
+stage then puts every gate's test enable on ``scan_en``. The placement stage
+moves each gate to the middle of the flops it drives and legalizes it, so the
+gate stands in its bank's column. The clock tree stage moves every SRAM clock
+buffer that the released stage hung behind a gate to that gate's own clock
+net, and repairs timing again. The floorplan document gives the sites and
+subtree depths.
+
+The constraints are the first grade's, without a new exception. Each gate's
+enable is timed by its clock-gating check at the gate's clock pin.
+
+Targets
+^^^^^^^
+
+=================================  ===========  =====================================
+figure                             target       source
+=================================  ===========  =====================================
+``cell_power_mw``                  20.0 mW      locked limits of the revision
+latency                            29,731       released latency
+die area                           42,040 um2   released outline
+abstract                           released     size and every pin
+scan chains                        500 flops    implementation limits
+=================================  ===========  =====================================
+
 Implementation limits
 ---------------------
 

@@ -57,17 +57,18 @@ low-power-equiv-final: $(FINAL_NETLIST)
 	  EQUIV_LIBERTY="$(LOW_POWER_FINAL_LIBERTY)"
 
 # Clock gates of the final layout
-# Every gate's test enable must be on scan_en and every flop on a clock from
-# a port or a gate. The sites report gives each gate's place against the box
+# Every gate's test enable must be on scan_en, every flop on a clock from a
+# port or a gate, and every macro on a clock from a port through buffers alone. The sites report gives each gate's place against the box
 # of its flops and the depth of its subtree.
 .PHONY: low-power-gates
 
 LOW_POWER_GATES_DIR := $(BUILD)/gates
 
-low-power-gates: $(FINAL_NETLIST) $(FINAL_DEF) scripts/clock_gates.py scripts/gate_sites.tcl
+low-power-gates: $(FINAL_NETLIST) $(FINAL_DEF) scripts/clock_gates.py scripts/gate_sites.tcl tests/low_power/gates_bad_inputs.py
 	@mkdir -p $(LOW_POWER_GATES_DIR)
 	python3 scripts/clock_gates.py $(FINAL_NETLIST) --require-scan-enable | tee $(LOW_POWER_GATES_DIR)/gates.rpt
 	GATES_DEF=$(FINAL_DEF) GATES_REPORT=$(LOW_POWER_GATES_DIR)/gate_sites.rpt $(ROUTER) scripts/gate_sites.tcl \
 	  > $(LOW_POWER_GATES_DIR)/gate_sites.log 2>&1 || { tail -n 5 $(LOW_POWER_GATES_DIR)/gate_sites.log; exit 1; }
 	@grep -q '^gate sites: done' $(LOW_POWER_GATES_DIR)/gate_sites.log || { echo "low-power-gates: the sites report did not finish"; exit 1; }
 	@grep '^gate sites:' $(LOW_POWER_GATES_DIR)/gate_sites.log | grep -v done
+	python3 tests/low_power/gates_bad_inputs.py --netlist $(FINAL_NETLIST) --work $(LOW_POWER_GATES_DIR)/bad_inputs

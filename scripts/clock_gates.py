@@ -128,6 +128,20 @@ def main():
             inverted ^= inverting
         return net
 
+    # Keep every macro clock in front of the gates
+    macros_behind = []
+    macro_count = 0
+    for master, name, pins in cells:
+        if master.startswith("fakeram") and "clk" in pins:
+            macro_count += 1
+            kind, where = source(pins["clk"])
+            if kind != "clock":
+                macros_behind.append(f"{name} ({kind} {where})")
+    print(f"clock gates: {macro_count - len(macros_behind)} of {macro_count} macro clocks come from a port "
+          "through buffers alone")
+    for entry in macros_behind:
+        print(f"clock gates: FAIL macro {entry} is clocked behind a gate")
+
     wrong = sorted(name for name, gate in gates.items() if test_source(gate["test"]) != args.scan_enable)
     print(f"clock gates: {len(gates) - len(wrong)} of {len(gates)} gates have their test enable on {args.scan_enable}")
     for name in wrong[:10]:
@@ -137,6 +151,8 @@ def main():
         sys.exit(1)
     if other:
         print(f"clock gates: FAIL {len(other)} flops have a clock from no port or gate")
+        sys.exit(1)
+    if macros_behind:
         sys.exit(1)
 
 
