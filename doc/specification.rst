@@ -503,14 +503,17 @@ the scan stage connects, so shift clocks every flop. The curve table keeps its
 64 instantiated gates.
 
 A gate pays when the clock power that its bank saves on closed cycles exceeds
-its own. In the trial runs a gated-off flop took 0.03 uW and a flop clocked
-on every edge 1.36 uW on average (1.87 uW in the engine), while an inferred
-gate took 1.17 uW. A bank of ``b`` bits open on a share ``a`` of the cycles
-therefore saves power while ``b (1 - a) 1.33 > 1.17``, or ``b > 0.88 / (1 - a)``.
-The least bank width is 4, which pays for banks open on up to 78% of the
-cycles. The engine's stages are open on 65% of the line's cycles and none of
-the blanking. A least width of 1 gave only eight gates more, on banks of up to
-three bits, and 8 dropped 70 gates of banks with 4 to 7 bits that pay.
+its own. In the released sign-off's power run a flop clocked on every edge took
+1.36 uW on average (1.87 uW in the engine) and a flop of the curve table,
+behind a gate that seldom opens, 0.03 uW. An inferred gate took 1.17 uW in the
+first trial layout of the revision. A bank of ``b`` bits open on a share ``a``
+of the cycles therefore saves power while ``b (1 - a) 1.33 > 1.17``, or
+``b > 0.88 / (1 - a)``. The least bank width is 4, which pays for banks open on
+up to 78% of the cycles. The engine's stages are open on 65% of the line's
+cycles and on none of the blanking. In the trial synthesis a least width of 1
+added 8 gates for 19 bits in banks of one to three bits, and a least width of
+8 left 22 bits more ungated (run record: Trial synthesis of the clock-gated
+revision).
 
 Engine enables
 ^^^^^^^^^^^^^^
