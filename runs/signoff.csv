@@ -29,29 +29,29 @@ callanderine_ltm_1188,timed_endpoints,41154
 callanderine_ltm_1188,wire_length_um,378490
 callanderine_ltm_1188_eco1,bench_cycles_per_kpixel,2000
 callanderine_ltm_1188_eco1,bench_latency_cycles,29731
-callanderine_ltm_1188_eco1,cell_area_um2,7970.55
+callanderine_ltm_1188_eco1,cell_area_um2,7970.52
 callanderine_ltm_1188_eco1,core_area_um2,41052.7
 callanderine_ltm_1188_eco1,die_area_um2,42037.1
 callanderine_ltm_1188_eco1,excepted_endpoints,0
 callanderine_ltm_1188_eco1,exceptions,2
 callanderine_ltm_1188_eco1,hold_slack_ns,0.007453
 callanderine_ltm_1188_eco1,period_ns,0.842
-callanderine_ltm_1188_eco1,power_mw,74.3554
-callanderine_ltm_1188_eco1,setup_slack_ns,0.033971
-callanderine_ltm_1188_eco1,synth_cells,44724
-callanderine_ltm_1188_eco1,timed_endpoints,41238
-callanderine_ltm_1188_eco1,wire_length_um,381747
+callanderine_ltm_1188_eco1,power_mw,74.3583
+callanderine_ltm_1188_eco1,setup_slack_ns,0.033972
+callanderine_ltm_1188_eco1,synth_cells,44616
+callanderine_ltm_1188_eco1,timed_endpoints,41242
+callanderine_ltm_1188_eco1,wire_length_um,381495
 callanderine_ltm_eco1,bench_cycles_per_kpixel,2000
 callanderine_ltm_eco1,bench_latency_cycles,29731
-callanderine_ltm_eco1,cell_area_um2,7337.68
+callanderine_ltm_eco1,cell_area_um2,7338.96
 callanderine_ltm_eco1,core_area_um2,41052.7
 callanderine_ltm_eco1,die_area_um2,42037.1
 callanderine_ltm_eco1,excepted_endpoints,0
 callanderine_ltm_eco1,exceptions,2
-callanderine_ltm_eco1,hold_slack_ns,0.004324
+callanderine_ltm_eco1,hold_slack_ns,0.004714
 callanderine_ltm_eco1,period_ns,0.941
-callanderine_ltm_eco1,power_mw,64.9328
-callanderine_ltm_eco1,setup_slack_ns,0.031077
-callanderine_ltm_eco1,synth_cells,40153
-callanderine_ltm_eco1,timed_endpoints,38714
-callanderine_ltm_eco1,wire_length_um,365792
+callanderine_ltm_eco1,power_mw,64.9286
+callanderine_ltm_eco1,setup_slack_ns,0.031082
+callanderine_ltm_eco1,synth_cells,40313
+callanderine_ltm_eco1,timed_endpoints,38718
+callanderine_ltm_eco1,wire_length_um,365081
