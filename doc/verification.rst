@@ -943,6 +943,122 @@ assertion that their ``Expect`` line names: the count saturating at 0xFFFF,
 bit 16 of the read data taken from the count, and an end counted in reset. All
 three fail, and the target runs in about 10 s.
 
+The clock-gated revision
+------------------------
+
+The revision's bench is the locked bench with the locked ECO 1 bench patches,
+run on the revision's RTL by ``make LOW_POWER=1 bench`` and by the sign-off
+(12 runs, bit exact, latency 29,731 cycles). Both tall-frame runs take the
+patched tall-frame bench on the same RTL in ``make LOW_POWER=1 signoff``.
+Because the engine's registers now hold between jobs and most banks sit
+behind clock gates, the revision adds the checks below.
+
+Reset values
+~~~~~~~~~~~~
+
+A register behind a gate is reset only if its gate passes an edge in reset
+(review finding CG-1). ``low_power/low_power_bench.patch`` adds two runs that
+set every register away from its reset value, assert one reset alone in the
+middle of traffic, and read every register back. The sign-off's bench holds
+at most 12 runs, all taken by the locked bench, so these run beside it, as the
+tall frames do: ``make LOW_POWER=1 low-power-reset-values`` runs both on the
+revision's RTL and on its final netlist with the kit's cell models.
+
+========================  ===============================================================
+run                       what it does
+========================  ===============================================================
+``reset_core_values``     Two frames end, a TUSER is dropped, a frame runs in bypass with
+                          CURVE_UPDATE set, misses a pixel and has a curve write refused,
+                          so CTRL reads 0x1, HEIGHT 0xFEF and STATUS 0x3FF. ``rst_n`` is
+                          then held for 64 edges inside a frame's input with reads and
+                          writes running, and FRAME_COUNT is read at the second edge
+                          after the reset ends (0). CTRL, HEIGHT, STATUS (0x240),
+                          FRAME_COUNT and all 64 curve words are read back, the next
+                          frame is bit exact on the curves and counts from 1. A one-edge
+                          ``rst_n`` during an output frame, with a STATUS read across
+                          it and a CTRL write at the second edge after it, follows.
+``reset_axil_values``     After the same setting of every register, ``axil_rst_n`` is
+                          held for eight edges with a write half taken, and HEIGHT's low
+                          byte is written at the second edge after the reset, so its
+                          high bits must read 0 (0x018). A one-edge ``axil_rst_n`` with a
+                          read waiting for RREADY follows, with CTRL read at the second
+                          edge after it (0x2). The frame in flight stays bit exact, the
+                          next runs in bypass on the reset CTRL and HEIGHT, and the one
+                          after it runs on the kept curves without a new update.
+========================  ===============================================================
+
+``make LOW_POWER=1 low-power-reset-faults`` applies two deliberate faults to
+copies of the revision's RTL, FRAME_COUNT cleared by ``rst_n`` only while
+ENABLE is 0 and HEIGHT set by ``axil_rst_n`` only while no frame is in flight,
+and passes only if the matching run fails with the expected read. Both are
+caught (FRAME_COUNT reads 2 for 0, HEIGHT 0xF18 for 0x018).
+``low-power-reset-netlist-faults`` does the same on synthesized netlists of
+the faulty copies.
+
+Engine proof
+~~~~~~~~~~~~
+
+``make LOW_POWER=1 low-power-engine-proof`` proves with SymbiYosys that the
+revision's engine gives the released engine's ``coef`` and ``coef_tag`` on
+every cycle with ``coef_valid`` at 1, from a free start state
+(``tests/low_power/engine_proof.sby``). A single bounded check of the whole
+engine, as the 1.1875 GHz grade's proof makes, did not end within 20 minutes,
+because of the 50 multipliers, so the proof is made in steps. The task
+``product`` proves on the lane that the gated lane forms the released lane's
+R2 sum from equal R1 fields. Each task ``stage0`` to ``stage7`` cuts that sum in
+all 50 lanes, assumes that lemma, and shows that its stage of the two engines
+pairs one edge after the stage before it paired, from any other state. The
+outputs therefore agree on every coefficient from the eighth edge on. The
+window generator's sliding windows and window store are cut, so the job
+windows are free. Each of nine seeded faults (one stage loading on the wrong
+valid, the E0 tag on the E0 valid, the product without its rounding, and
+others in ``tests/low_power/engine_faults``) makes its task fail with a trace.
+The nine tasks take 24 to 29 s, and the faults about a minute.
+
+FRAME_DONE clear spacing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1's hold logic takes a clear of FRAME_DONE that follows no clear at the
+edge before as the first edge of a clear, which holds only while two clears
+are judged at least two ``axil_clk`` edges apart. The revision's
+``ctrl_regs`` asserts that, under the simulator guard, once its reset has been
+sampled. No input at the pins breaks it, because the AXI4-Lite slave drops
+AWREADY and WREADY for at least one edge after every write that it judges;
+this rests on reading the slave, not on a proof. ``make LOW_POWER=1
+low-power-assertion-fails`` therefore forces the slave's two held flags
+between edges (``tests/low_power/frame_done_clear_replay.patch``), so that the
+slave judges the same clear again at the next edge, and passes only when the
+run fails with the assertion's message::
+
+   ERROR: build/low_power/src/rtl/ctrl_regs.v:146: ctrl_regs: FRAME_DONE clears judged at adjacent axil_clk edges
+
+The same run without the patch passes. The netlist is the same byte for byte
+with and without the assertion.
+
+Clock gates
+~~~~~~~~~~~
+
+``make LOW_POWER=1 low-power-gates`` reads the final netlist and DEF. Every
+gate's test enable must come from ``scan_en`` through buffers and an even
+number of inverters, every flop must be clocked from a port or a gate, and
+every SRAM clock pin from a port through buffers alone. A netlist with one
+gate's test enable tied low and one with an SRAM clock moved behind a gate
+must each fail. The floorplan and scan check (``make floorplan-check``) makes
+the same test enable check on the placed DEF and rejects a copy with one gate
+tied low. The four-state reset check (``make LOW_POWER=1 xcheck``) passes on
+the revision's RTL and synthesized netlist with each reset alone and both, so
+no gated clock stays unknown after reset. The scan shift run shifts every
+chain of the final netlist, with every gate opened by ``scan_en``.
+
+Equivalence
+~~~~~~~~~~~
+
+``make LOW_POWER=1 equiv`` proves the placed netlist and ``make LOW_POWER=1
+low-power-equiv-final`` the final netlist equal to the revision's RTL, with
+the synthesis hints, which let each library clock gate stand for the enable of
+its flops. Both hold ``scan_en`` at 0, and the final proof reads the slow
+libraries of all three flavors.
+
 Readings of the documents
 -------------------------
 
@@ -1028,3 +1144,17 @@ What is not checked
 - The assertions run on the RTL only, because the gate-level runs carry none.
   The random-start runs and the seeded faults are not part of ``make bench``,
   CI or the sign-off.
+- The revision's engine proof rests on the composition of its nine tasks,
+  argued in the comments of ``tests/low_power/engine_proof.sby``; no tool
+  checks it. The revision's ``window_gen`` drives both engines there, so its
+  job valid logic is covered by the bench alone.
+- The FRAME_DONE clear spacing rests on the AXI4-Lite slave's handshake as
+  read, not proved. The assertion that checks it fires only on a forced
+  input.
+- The reset-value runs see only bits 1:0 of FRAME_COUNT cleared from a value
+  other than 0, and read HEIGHT's low byte after the eight-edge AXI4-Lite
+  reset only after writing it. Their two seeded faults are conditions on a
+  reset in the RTL, standing for a gate that misses reset edges, not gate
+  structures.
+- Mutants that only force an engine enable high or drop a valid copy's reset
+  change power, not outputs, and no test can show them.
