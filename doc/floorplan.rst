@@ -419,3 +419,57 @@ grade has no R2 center copy, because each lane adds the center from
 Its pins are not placed by the pin placer. The grade's floorplan and place
 stages (grade_1188/flow) put each pin on its rectangle in the released LEF,
 because the grade must swap for the first grade in the SoC.
+
+The clock-gated revision
+------------------------
+
+The clock-gated revision of the 1.0625 GHz grade is placed in this floorplan,
+with this outline, macro placement, power grid and bit-slice placement, by the
+same scripts, and its pins stand on their rectangles in the released LEF, as
+the 1.1875 GHz grade's do. Its netlist has 36,592 cells, 9,415 flops and 1,102
+clock gates (``ICGx1_ASAP7_75t_L``), of which 64 are the curve table's. Three
+stages of its own (``low_power/flow``) run the released stage first:
+
+- The scan stage puts the test enable of every gate that synthesis inferred
+  on ``scan_en``, which synthesis had tied low.
+- The placement stage moves each gate to the middle of the box of the flops
+  it drives and legalizes it. Without that, the placer pulled the engine's
+  gates toward their enable flops, a column away from their banks.
+- The clock tree stage moves every SRAM clock buffer that the released stage
+  hung behind a gate to the gate's own clock net, one gate delay earlier, and
+  repairs timing again. Four of the seven SRAMs were hung on gated nets
+  (``u_dly2``, ``u_lvl_a``, ``u_lvl_b`` and ``u_win0``).
+
+Gate sites
+~~~~~~~~~~
+
+``make LOW_POWER=1 low-power-gates`` writes ``build/low_power/gates/gate_sites.rpt``
+from the final DEF, with each gate's site, the flops behind it and the depth
+of its subtree. In the final layout 1,092 of the 1,102 gates stand inside the
+box of their flops, widened by 2.16 um across and four rows up and down. The
+other ten are engine gates within 5.2 um of their box, but one whose six
+flops of an R2 center copy spread over 40 um. Each engine lane's gates stand in
+the lane's tile, beside the valid copies that drive their enables.
+
+==================  =====  ======  =========================
+unit                gates  inside  subtree depth (buffers)
+==================  =====  ======  =========================
+remap engine        445    436     1 (439), 2 (6)
+window generator    188    188     1 (177), 2 (11)
+delay line          94     94      0 (1), 1 (93)
+collapse            85     85      0 (4), 1 (81)
+curve table         64     64      1 (6), 2 (58)
+pyramid builder     63     63      1
+level-1 memory      61     61      1
+level-2 memory      43     43      0 (1), 1 (42)
+scheduler           26     26      1 (21), 2 (5)
+other control       33     32      0 (1), 1 (32)
+==================  =====  ======  =========================
+
+Most gates drive their six or seven flops through one ``BUFx12``, and the
+curve table's gates of 20 flops through two levels. The tree builder balances
+the gated subtrees against the free leaves. At SS the ``clk`` registers see
+238.0 ps of mean insertion delay (released 214.7 ps) with 43.5 ps of skew
+(released 22.6 ps), and ``axil_clk`` 248.9 ps with 17.3 ps. The SRAM clock
+pins lie within 18.6 ps of the register mean. The wider skew costs hold:
+the tree stage adds 4,495 hold buffers against 2,471 in the released layout.

@@ -141,6 +141,7 @@ $(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_TECH)
 layout-picture: $(README_PICTURES)/layout.png
 
 $(README_PICTURES)/layout.png: $(FINAL_DEF) flow/layout_picture.tcl
+	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ $(OPENROAD) -exit flow/layout_picture.tcl
 
 # Window register wires
