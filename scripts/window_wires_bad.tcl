@@ -5,8 +5,16 @@ read_def $::env(WINDOW_DEF)
 set block [ord::get_db_block]
 
 # Move one window register 40 um east
-set name {u_remap_engine.lane\[12\].u_lane.window_q\[5\]$_DFF_P_}
-set inst [$block findInst $name]
+# Its cell name ends in the register kind that synthesis gave it, which
+# differs between plain and enabled registers.
+set name {u_remap_engine.lane[12].u_lane.window_q[5]}
+set inst NULL
+foreach candidate [$block getInsts] {
+  if {[string first $name [string map {\\ {}} [$candidate getName]]] == 0} {
+    set inst $candidate
+    break
+  }
+}
 if {$inst eq "NULL"} {
   error "window wires: no register $name to move"
 }
