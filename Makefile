@@ -272,7 +272,7 @@ endif
 ifneq ($(LOW_POWER),)
 SIGNOFF_STEPS := checks floorplan-check window-wires tall-frames handoff-check counter-proof timing-excerpt \
   low-power-gates low-power-equiv-final low-power-engine-proof low-power-assertion-fails low-power-reset-values \
-  low-power-reset-faults
+  low-power-reset-faults low-power-mutant-compare
 endif
 
 signoff: $(FINAL_GDS) handoff
