@@ -1015,6 +1015,51 @@ valid, the E0 tag on the E0 valid, the product without its rounding, and
 others in ``tests/low_power/engine_faults``) makes its task fail with a trace.
 The nine tasks take 24 to 29 s, and the faults about a minute.
 
+Mutants of the revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's coverage and mutants ran on the revision's RTL with the default
+draw and, to probe the new logic, with seeds 2 and 3 (``signoff run
+signoff/callanderine_ltm_low_power.toml --only lock,design,bench,coverage,mutants``,
+each draw in a run of its own, 410 to 479 s):
+
+=======  ================  ==============  ========================
+draw     all modules       control logic   survivors
+=======  ================  ==============  ========================
+default  27 of 30          19 of 20        9, 24, 30, 94
+seed 2   28 of 30          19 of 20        0, 1, 101
+seed 3   28 of 30          17 of 20        11, 24, 92, 99, 103
+=======  ================  ==============  ========================
+
+Every mutant that fell in the revision's new logic was caught, mostly by
+``reset_core``, or proved to change no output. The ones proved so are valid
+copies stuck at 1 and valid copies without their reset, which leave a gate
+open and change power alone. Ten survivors are survivors of the released or
+ECO 1 draws at the same place with the same change, and keep their answers of
+section Mutants: default 9, 24 and 94 are the released default draw's 8, 23
+and 91, seed 2's 1 and 101 the released seed 2 draw's 1 and 98, and seed 3's
+11, 24, 92, 99 and 103 ECO 1's seed 3 draw's 10, 24, 92, 98 and 102. Their
+patches in ``tests/mutants`` were run beside the revision's RTL too, and all
+ten agree at every edge over 24 seeds. Two survivors are new, both in
+released logic:
+
+- Default 30 inverts the value that ``delay_window`` of the scheduler takes
+  outside its reset, so the flag toggles at every edge. Its only reader, the
+  delay line, samples it at cycle 9 of a busy slot. The flag is cleared at
+  cycle 0 of each frame's first slot and loaded with the inverse of the
+  scheduler's value at each slot boundary, so it holds the right value on
+  every odd cycle, and a frame starts only at cycle 0.
+- Seed 2's 0 changes the constant in ``cycle - 10'd54`` of the level-2 memory
+  to 52. The address bits 9:3 of the two differ only where ``cycle[2:0]`` is
+  4 or 5, and the even-word port requests only where it is 6, so the macro's
+  address never changes.
+
+``make LOW_POWER=1 low-power-mutant-compare`` (part of the revision's ``make
+signoff``) runs both as patches beside the revision's RTL, with the released
+comparison bench, and both agree at every edge over 24 seeds while the
+watched register differs at millions of edges. A caught mutant (the B2 valid
+copy inverted) must differ, and does at the first output pixel.
+
 FRAME_DONE clear spacing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1156,5 +1201,8 @@ What is not checked
   reset only after writing it. Their two seeded faults are conditions on a
   reset in the RTL, standing for a gate that misses reset edges, not gate
   structures.
+- The two new survivors of the revision's draws, default 30 and seed 2's 0,
+  rest on the arguments of section Mutants of the revision and on the random
+  comparison, not on proofs.
 - Mutants that only force an engine enable high or drop a valid copy's reset
   change power, not outputs, and no test can show them.
