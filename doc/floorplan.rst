@@ -454,7 +454,7 @@ the lane's tile, beside the valid copies that drive their enables.
 ==================  =====  ======  =========================
 unit                gates  inside  subtree depth (buffers)
 ==================  =====  ======  =========================
-remap engine        445    436     1 (439), 2 (6)
+remap engine        445    435     1 (439), 2 (6)
 window generator    188    188     1 (177), 2 (11)
 delay line          94     94      0 (1), 1 (93)
 collapse            85     85      0 (4), 1 (81)
@@ -463,13 +463,13 @@ pyramid builder     63     63      1
 level-1 memory      61     61      1
 level-2 memory      43     43      0 (1), 1 (42)
 scheduler           26     26      1 (21), 2 (5)
-other control       33     32      0 (1), 1 (32)
+other control       33     33      0 (1), 1 (32)
 ==================  =====  ======  =========================
 
 Most gates drive their six or seven flops through one ``BUFx12``, and the
 curve table's gates of 20 flops through two levels. The tree builder balances
 the gated subtrees against the free leaves. At SS the ``clk`` registers see
-238.0 ps of mean insertion delay (released 214.7 ps) with 43.5 ps of skew
-(released 22.6 ps), and ``axil_clk`` 248.9 ps with 17.3 ps. The SRAM clock
-pins lie within 18.6 ps of the register mean. The wider skew costs hold:
-the tree stage adds 4,495 hold buffers against 2,471 in the released layout.
+239.6 ps of mean insertion delay (released 214.7 ps) with 49.3 ps of skew
+(released 22.6 ps), and ``axil_clk`` 243.8 ps with 11.4 ps. The SRAM clock
+pins lie within 17.8 ps of the register mean. The wider skew costs hold: the
+tree stage adds 4,495 hold buffers against 2,471 in the released layout.
