@@ -12,13 +12,13 @@ netlist. The trial decides the least width.
 Result
 ------
 
-=============  =====  ===========  =====  ======  ==========  ===============
-least width    gates  flops gated  share  cells   cell area   widths built
-=============  =====  ===========  =====  ======  ==========  ===============
-1              1,110  8,031        85.3%  36,678  5,846.2 um2 1 to 7, and 20
-4              1,102  8,012        85.1%  36,592  5,838.4 um2 4 to 7, and 20
-8              991    7,990        84.9%  36,621  5,825.3 um2 5 to 8, and 20
-=============  =====  ===========  =====  ======  ==========  ===============
+=============  =====  ===========  =====  ======  ===========  ===============
+least width    gates  flops gated  share  cells   cell area    widths built
+=============  =====  ===========  =====  ======  ===========  ===============
+1              1,110  8,031        85.3%  36,678  5,846.2 um2  1 to 7, and 20
+4              1,102  8,012        85.1%  36,592  5,838.4 um2  4 to 7, and 20
+8              991    7,990        84.9%  36,621  5,825.3 um2  5 to 8, and 20
+=============  =====  ===========  =====  ======  ===========  ===============
 
 The 64 gates of 20 bits are the curve table's own. Synthesis splits every
 larger bank into gates of 6 or 7 bits (8 at a least width of 8), so a gate
