@@ -78,13 +78,15 @@ Two trial layouts were run through the whole flow and the sign-off's power
 check alone (``signoff run signoff/callanderine_ltm_low_power.toml --only
 power``), before the gates were moved into their banks at placement:
 
-==============================  ======  ==========  =============  ============  ==========
-RTL                             gates   clock (mW)  sequential     combinational  cell power
-==============================  ======  ==========  =============  ============  ==========
-released, for reference         64      4.70        12.60          6.53          23.83
-ECO 1 only, enables as written  657     5.65        9.18           5.77          20.60
-revision patch                  1,102   6.71        5.30           2.74          14.75
-==============================  ======  ==========  =============  ============  ==========
+==============================  ======  =====  ==========  =============  ==========
+RTL                             gates   clock  sequential  combinational  cell power
+==============================  ======  =====  ==========  =============  ==========
+released, for reference         64      4.70   12.60       6.53           23.83
+ECO 1 only, enables as written  657     5.65   9.18        5.77           20.60
+revision patch                  1,102   6.71   5.30        2.74           14.75
+==============================  ======  =====  ==========  =============  ==========
+
+All figures are in mW.
 
 Gating the enables as written already brings the register power of the window
 generator from 2.23 to 1.31 mW and that of the delay line from 1.15 to 0.62
