@@ -55,3 +55,18 @@ callanderine_ltm_eco1,setup_slack_ns,0.031082
 callanderine_ltm_eco1,synth_cells,40313
 callanderine_ltm_eco1,timed_endpoints,38718
 callanderine_ltm_eco1,wire_length_um,365081
+callanderine_ltm_low_power,bench_cycles_per_kpixel,2000
+callanderine_ltm_low_power,bench_latency_cycles,29731
+callanderine_ltm_low_power,cell_area_um2,7593.45
+callanderine_ltm_low_power,cell_power_mw,14.7864
+callanderine_ltm_low_power,core_area_um2,41052.7
+callanderine_ltm_low_power,die_area_um2,42037.1
+callanderine_ltm_low_power,excepted_endpoints,0
+callanderine_ltm_low_power,exceptions,2
+callanderine_ltm_low_power,hold_slack_ns,0.002615
+callanderine_ltm_low_power,period_ns,0.941
+callanderine_ltm_low_power,power_mw,55.8351
+callanderine_ltm_low_power,setup_slack_ns,0.030918
+callanderine_ltm_low_power,synth_cells,36592
+callanderine_ltm_low_power,timed_endpoints,41214
+callanderine_ltm_low_power,wire_length_um,372471
