@@ -155,6 +155,12 @@ ifneq ($(ECO),)
 EXCERPT_ECO_ENV = EXCERPT_RELEASED_DEF=$(RELEASED_LAYOUT_DIR)/8_final.def
 endif
 
+# The clock-gated revision's excerpt also gives the paths into the gates'
+# enables and the scan hops between gated and free flops
+ifneq ($(LOW_POWER),)
+EXCERPT_ECO_ENV = EXCERPT_GATES=1
+endif
+
 .PHONY: timing-excerpt
 
 timing-excerpt: $(CHECKS_LAYOUT_DIR)/8_final.odb scripts/timing_excerpt.tcl

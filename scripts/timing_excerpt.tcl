@@ -112,4 +112,92 @@ if {[info exists ::env(EXCERPT_RELEASED_DEF)]} {
       [lrange [find_timing_paths -corner $corner -path_delay $delay -through $eco_pins -group_path_count 5 -sort_by_slack] 0 4]
   }
 }
+
+# Paths into the clock gates' enables, and scan hops between gated and free flops
+# OpenSTA passes no edge through a gate whose test enable is held at 1, so the
+# shift mode is timed here with scan_en free, as the section above leaves it.
+if {[info exists ::env(EXCERPT_GATES)]} {
+  set block [ord::get_db_block]
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend enables [get_pins [$inst getName]/ENA]
+    }
+  }
+  puts "excerpt: $mode, [llength $enables] clock gate enables"
+  if {$mode eq "func"} {
+    foreach {corner delay} {ss max ss min ff max ff min} {
+      path_lines "$mode $corner $delay, three worst into gate enables" \
+        [lrange [find_timing_paths -corner $corner -path_delay $delay -to $enables -group_path_count 3 -sort_by_slack] 0 2]
+    }
+  }
+
+  # Tell a flop behind a gate from one on a free leaf
+  proc gated_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return 0
+      }
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return 1
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+
+  # Walk back from a scan input through buffers to the flop that drives it
+  proc scan_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match SDF* $master]} {
+        return $driver
+      }
+      if {![regexp {^(BUF|HB|INV)} $master]} {
+        return ""
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+
+  if {$mode eq "shift"} {
+    set hops {}
+    set flops 0
+    foreach inst [$block getInsts] {
+      if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr flops
+      set source [scan_source [[$inst findITerm SI] getNet]]
+      if {$source ne "" && [gated_clock $source] != [gated_clock $inst]} {
+        lappend hops [get_pins [$inst getName]/SI]
+      }
+    }
+    puts "excerpt: $mode, [llength $hops] of $flops scan hops between a gated and a free flop"
+    if {![llength $hops]} {
+      error "excerpt: no scan hop between a gated and a free flop"
+    }
+    foreach corner {ff ss} {
+      path_lines "$mode $corner min, three worst hops between gated and free flops" \
+        [lrange [find_timing_paths -corner $corner -path_delay min -to $hops -group_path_count 3 -sort_by_slack] 0 2]
+    }
+  }
+}
 puts "excerpt: done"
