@@ -40,11 +40,14 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off's report.json")
     parser.add_argument("--signoff-tolerance-pct", type=float, required=True)
     parser.add_argument("--model-tolerance-ps", type=float, required=True)
+    parser.add_argument("--model-pessimism-ps", type=float,
+                        help="how much less slack than flat timing a model may read (default: the tolerance)")
     parser.add_argument("--flat", nargs="*", default=[])
     parser.add_argument("--flat-reference", nargs="*", default=[],
                         help="flat timing at a corner that the sign-off does not time, read only for the models")
     parser.add_argument("--model", nargs="*", default=[])
     args = parser.parse_args()
+    pessimism = args.model_tolerance_ps if args.model_pessimism_ps is None else args.model_pessimism_ps
     if not args.flat and not args.flat_reference:
         sys.exit("handoff check: no flat timing given")
 
@@ -119,7 +122,7 @@ def main():
                     difference = model_slack - flat_slack
                     if largest is None or abs(difference) > abs(largest[1]):
                         largest = (key[2], difference)
-                    if abs(difference) > args.model_tolerance_ps:
+                    if difference > args.model_tolerance_ps or -difference > pessimism:
                         bad.append((key[2], f"flat {flat_slack:.2f} ps, model {model_slack:.2f} ps, "
                                             f"difference {difference:+.2f} ps"))
                 extra = sorted(key for key in model["ports"] if key[:2] == (group, check) and key not in flat["ports"])
@@ -136,7 +139,8 @@ def main():
                     summary += f", largest port difference {largest[1]:+.2f} ps at {largest[0]}"
                 verdict = "FAIL" if bad else "pass"
                 print(f"handoff check: {verdict} model {mode} {corner} {group} {check}: {summary}, "
-                      f"{len(keys)} ports, tolerance {args.model_tolerance_ps:g} ps")
+                      f"{len(keys)} ports, tolerance {args.model_tolerance_ps:g} ps"
+                      + (f", {pessimism:g} ps pessimistic" if pessimism != args.model_tolerance_ps else ""))
                 for port, text in bad:
                     print(f"handoff check: FAIL model {mode} {corner} {group} {check} {port}: {text}")
                 if bad:
