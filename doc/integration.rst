@@ -467,3 +467,61 @@ every port in both modes. As for the first grade, the set's SPEF reads setup
 a little more pessimistically than the sign-off (6.3 ps at SS), and the
 grade keeps 27.65 ps of setup slack under it. Balance your clock tree to the
 grade's insertion delays above when you place this grade.
+
+The clock-gated revision
+------------------------
+
+Release 1.3 adds a clock-gated revision of the 1.0625 GHz grade, for an SoC
+that wants the block at lower standard-cell power. It takes the place of the
+released block in the same slot: the outline, every pin's name, direction,
+layer and rectangle, the clocks, the latency and the register map of release
+1.2.1 (with FRAME_DONE and FRAME_COUNT) are the same. Its hand-off set is
+built by ``make LOW_POWER=1 handoff`` into ``build/low_power/handoff``, and its
+LEF, Liberty and SDC are in low_power/views. The figures of this section are
+from the revision's sign-off (run record: Sign-off of the clock-gated
+revision).
+
+These stay exactly as for the released grade:
+
+- the die of 183.384 x 229.230 um and every pin (the revision's LEF equals the
+  released LEF but for its title line, and the swap check holds it pin by
+  pin)
+- the latency of 29,731 cycles, the pixel rate and the frame timing
+- the register map, reset values and access rules of release 1.2.1
+- the port budgets in both modes, the scan chains' ports and budgets, and
+  ``scan_en``, which now also opens every clock gate in shift
+- the supply pins, the grid and the feed points
+
+These differ:
+
+==========================================  ===================  ===================
+quantity                                    revision             released grade
+==========================================  ===================  ===================
+standard-cell power at TT on the workload   14.8 mW              23.8 mW
+power at TT on the workload                 55.8 mW              64.9 mW
+``clk`` insertion at registers, SS / FF     239.6 / 142.5 ps     214.7 / 129.5 ps
+``clk`` register skew, SS / FF              49.3 / 25.2 ps       22.6 / 16.1 ps
+``axil_clk`` insertion, SS / FF             243.8 / 144.3 ps     213.1 / 126.0 ps
+setup slack, SS                             +30.9 ps             +31.1 ps
+hold slack, FF                              +2.6 ps              +4.4 ps
+static IR drop, VSS / VDD                   1.50% / 0.97%        1.74% / 1.23%
+==========================================  ===================  ===================
+
+The insertion delays are the flow's, from the routed layout. The clock
+arrives 25 to 31 ps later at the registers than in the released block,
+because most registers sit behind a gate and its buffer, so balance your
+clock tree to the revision's timing models rather than the released ones.
+Of the 55.8 mW, 41.05 mW is in the SRAMs as before (21.05 mW from their
+views and 20 mW of allowances), because their clocks are not gated. Of the
+standard cells' 14.8 mW, 6.7 mW is in the clock trees and gates.
+
+Use the revision's own timing models. Each agrees with flat timing of the
+set within 0.8 ps on every port in the functional mode. In shift mode at SS
+the model of ``scan_in[27]`` reads 7.0 ps less setup slack than flat timing,
+on a path with 7.8 ns to spare, because its first flop sits behind a gate;
+every other port agrees within 2.8 ps. Flat timing of the set reads 8.0 ps
+less setup than the sign-off at SS.
+
+A driver needs no change: the revision keeps the register map of release
+1.2.1, and its reset values after ``rst_n`` alone and after ``axil_rst_n``
+alone are those of the interface description.
