@@ -516,10 +516,10 @@ views and 20 mW of allowances), because their clocks are not gated. Of the
 standard cells' 14.8 mW, 6.7 mW is in the clock trees and gates.
 
 Use the revision's own timing models. Each agrees with flat timing of the
-set within 0.8 ps on every port in the functional mode. In shift mode at SS
-the model of ``scan_in[27]`` reads 7.0 ps less setup slack than flat timing,
-on a path with 7.8 ns to spare, because its first flop sits behind a gate;
-every other port agrees within 2.8 ps. Flat timing of the set reads 8.0 ps
+set within 0.8 ps on every port, but one. In shift mode the model of
+``scan_in[27]`` reads 7.0 ps (SS) and 2.75 ps (TT) less setup slack than flat
+timing, on a path with 7.8 ns to spare, because its first flop sits behind a
+gate. Flat timing of the set reads 8.0 ps
 less setup than the sign-off at SS.
 
 A driver needs no change: the revision keeps the register map of release
