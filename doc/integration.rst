@@ -522,6 +522,22 @@ timing, on a path with 7.8 ns to spare, because its first flop sits behind a
 gate. Flat timing of the set reads 8.0 ps
 less setup than the sign-off at SS.
 
+The revision's budgets count from the same reference pins as the released
+set's. Move them by these arrivals, from the flat timing of the revision's
+set in ``make LOW_POWER=1 handoff-check``, when you time the revision's
+model at the top:
+
+============  ======  =========  =========
+clock         corner  early      late
+============  ======  =========  =========
+``clk``       SS      218.02 ps  261.27 ps
+``clk``       TT      162.41 ps  192.74 ps
+``clk``       FF      130.46 ps  154.38 ps
+``axil_clk``  SS      225.40 ps  262.25 ps
+``axil_clk``  TT      167.17 ps  193.78 ps
+``axil_clk``  FF      134.08 ps  154.57 ps
+============  ======  =========  =========
+
 A driver needs no change: the revision keeps the register map of release
 1.2.1, and its reset values after ``rst_n`` alone and after ``axil_rst_n``
 alone are those of the interface description.
