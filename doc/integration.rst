@@ -522,8 +522,10 @@ timing, on a path with 7.8 ns to spare, because its first flop sits behind a
 gate. Flat timing of the set reads 8.0 ps
 less setup than the sign-off at SS.
 
-The revision's budgets count from the same reference pins as the released
-set's. Move them by these arrivals, from the flat timing of the revision's
+The revision's SDC refers its budgets to reference pins of its own, the
+clock pins of ``u_level1_memory.u_lvl_a_wrap.data_q[89]`` for ``clk`` and of
+``u_curve_table.entries[32].word_q[11]`` for ``axil_clk``. Move the budgets by
+these arrivals, from the flat timing of the revision's
 set in ``make LOW_POWER=1 handoff-check``, when you time the revision's
 model at the top:
 
