@@ -29,13 +29,14 @@ record                                   stage reached       WNS      TNS      h
 ``release_1_2_1.rst``, 1.0625 GHz ECO 1  release             +31.1    0        +4.7   0            0    7,339.0 um2 cells, 55.0% of the core
 ``release_1_2_1.rst``, 1.1875 GHz ECO 1  release             +34.0    0        +7.5   0            0    7,970.5 um2 cells, 56.5% of the core
 ``low_power_trial_synthesis.rst``
+``low_power_placement.rst``
 ``low_power_signoff.rst``
 ``release_1_3.rst``
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
 (releases 1.2 and 1.2.1) time it at 842 ps, and the rest at 941 ps. The
-last three rows are the clock-gated revision of the 1.0625 GHz grade. The WNS of synthesis is its own estimate of the layout. Hold is not timed
+last four rows are the clock-gated revision of the 1.0625 GHz grade. The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built, and is at FF once it is. The figures of the
 whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
 leaves out the rule classes that stock blocks break too.
