@@ -93,6 +93,8 @@ path                                    slack       from and to
 ======================================  ==========  =====================================================
 setup, SS, worst                        +30.3 ps    lane 9 ``r1_slope[2]`` to ``r2_f[11]`` (slope product)
 setup, SS, blur tree                    +32.4 ps    ``row_sum_q[14]`` to ``blur_q[10]``
+setup, FF, worst                        +244.9 ps   curve table ``word_q[17]`` to ``scan_out[13]``
+hold, SS, worst                         +15.7 ps    ``scan_in[20]`` to ``u_reduce_g1.history[16]`` SI
 hold, FF, worst                         +2.2 ps     ``scan_in[20]`` to ``u_reduce_g1.history[16]`` SI
 hold, FF, chain hop                     +6.1 ps     ``u_lvl_b_wrap.data_q[118]`` to ``data_q[116]`` SI
 setup into a gate enable, SS            +173.8 ps   ``u_frame_ctrl.cycle[3]`` to ``clockgate$_51/ENA``
