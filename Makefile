@@ -59,21 +59,27 @@ RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) $(if $(GRADE),--cop
 $(if $(wildcard $(DESIGN)),,$(error ECO=$(ECO) has no design file $(DESIGN)))
 endif
 
-# Clock-gated revision
+# Clock-gated revision and its compact derivative
 # LOW_POWER=1 builds the clock-gated revision of the 1.0625 GHz grade into
 # build/low_power from its own design file, which names the patched copies of
 # the changed units, and signs it off under its own configuration. It keeps
 # the first grade's constraints, outline, pins, floorplan and power grid.
+# COMPACT=1 builds the revision's RTL, patched into copies of its own, in the
+# smaller outline of the compact derivative into build/compact, with its own
+# floorplan and pin places and the first grade's constraints.
 LOW_POWER ?=
-ifneq ($(LOW_POWER),)
-$(if $(GRADE)$(ECO),$(error LOW_POWER=1 builds a revision of the 1.0625 GHz grade alone, so give it no GRADE or ECO))
-DESIGN := low_power/callanderine_ltm_low_power.json
-BUILD := build/low_power
-SIGNOFF_CONFIG := signoff/callanderine_ltm_low_power.toml
-COMMITTED_VIEWS := low_power/views
-README_PICTURES := low_power/doc
+COMPACT ?=
+ifneq ($(LOW_POWER)$(COMPACT),)
+$(if $(GRADE)$(ECO),$(error LOW_POWER=1 and COMPACT=1 build from the 1.0625 GHz grade alone, so give them no GRADE or ECO))
+$(if $(LOW_POWER),$(if $(COMPACT),$(error give LOW_POWER=1 or COMPACT=1, not both)))
+VARIANT := $(if $(COMPACT),compact,low_power)
+DESIGN := $(VARIANT)/callanderine_ltm_$(VARIANT).json
+BUILD := build/$(VARIANT)
+SIGNOFF_CONFIG := signoff/callanderine_ltm_$(VARIANT).toml
+COMMITTED_VIEWS := $(VARIANT)/views
+README_PICTURES := $(VARIANT)/doc
 DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
-RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/low_power/src/rtl
+RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/$(VARIANT)/src/rtl
 SYNTH_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_BITS := 4
 endif
@@ -262,7 +268,7 @@ endif
 
 # The released grade's run goes on to sign off its ECO, whose own run has the
 # ECO's checks
-ifeq ($(ECO)$(LOW_POWER),)
+ifeq ($(ECO)$(LOW_POWER)$(COMPACT),)
 SIGNOFF_STEPS += eco-signoff
 else ifneq ($(ECO),)
 SIGNOFF_STEPS := checks window-wires tall-frames handoff-check counter-proof timing-excerpt
@@ -273,6 +279,13 @@ ifneq ($(LOW_POWER),)
 SIGNOFF_STEPS := checks floorplan-check window-wires tall-frames handoff-check counter-proof timing-excerpt \
   low-power-gates low-power-equiv-final low-power-engine-proof low-power-assertion-fails low-power-reset-values \
   low-power-reset-faults low-power-mutant-compare
+endif
+
+# The compact derivative's run checks its netlists and layout, and that its
+# RTL is the revision's
+ifneq ($(COMPACT),)
+SIGNOFF_STEPS := compact-rtl-same checks floorplan-check floorplan-check-final window-wires tall-frames handoff-check timing-excerpt \
+  low-power-gates low-power-equiv-final low-power-reset-netlist
 endif
 
 signoff: $(FINAL_GDS) handoff
@@ -320,5 +333,8 @@ ci:
 
 # Clock-gated revision sources and tests
 -include low_power/low_power.mk
+
+# Compact derivative checks
+-include compact/compact.mk
 
 FORCE:

@@ -8,7 +8,7 @@ HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO))$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER)) handoff
+HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO))$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER))$(if $(COMPACT), COMPACT=$(COMPACT)) handoff
 STA ?= sta
 
 # Every session reads the final database with at most four threads
@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/place_slices.tcl: flow/place_slices.tcl
+$(HANDOFF_DIR)/place_slices.tcl: $(call stage_script,place_slices)
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -2,7 +2,7 @@
 
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_THREADS := 8
-OUTLINE := flow/outline.tcl
+OUTLINE := $(if $(COMPACT),compact/outline.tcl,flow/outline.tcl)
 PLACED_DEF := $(LAYOUT_DIR)/5_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
 
@@ -23,16 +23,23 @@ LAYOUT_COMMON := flow/platform.tcl flow/layout_views.tcl flow/macros.tcl flow/ch
 # stage.
 # The clock-gated revision does the same, and its own scan and clock tree
 # stages run the released ones first.
-LAYOUT_OWN_DIR := $(if $(GRADE),$(GRADE_DIR)/flow,$(if $(LOW_POWER),low_power/flow))
-ifneq ($(LAYOUT_OWN_DIR),)
+# The compact derivative takes its own stage scripts first, then the
+# revision's. Its floorplan places the pins in the released order along the
+# smaller edges and writes them out, and its later stages hold the pins to
+# that file in place of the released abstract.
+LAYOUT_STAGES := size_outline floorplan power_grid scan_swap place_slices place cts route final
+own_stage_scripts = $(foreach dir,$(LAYOUT_OWN_DIRS),$(wildcard $(dir)/$(1).tcl))
+LAYOUT_OWN_DIRS := $(if $(GRADE),$(GRADE_DIR)/flow,$(if $(COMPACT),compact/flow) $(if $(LOW_POWER)$(COMPACT),low_power/flow))
+ifneq ($(strip $(LAYOUT_OWN_DIRS)),)
 RELEASED_LEF := views/$(TOP).lef
-LAYOUT_ENV += RELEASED_LEF=$(RELEASED_LEF)
-LAYOUT_COMMON += $(wildcard $(LAYOUT_OWN_DIR)/*.tcl) $(RELEASED_LEF)
+LAYOUT_ENV += RELEASED_LEF=$(if $(COMPACT),$(LAYOUT_DIR)/1_floorplan_pins.lef,$(RELEASED_LEF)) PIN_ORDER_LEF=$(RELEASED_LEF)
+LAYOUT_COMMON += $(filter-out $(foreach stage,$(LAYOUT_STAGES),$(call own_stage_scripts,$(stage))), \
+  $(foreach dir,$(LAYOUT_OWN_DIRS),$(wildcard $(dir)/*.tcl))) $(RELEASED_LEF)
 endif
-ifneq ($(LOW_POWER),)
+ifneq ($(LOW_POWER)$(COMPACT),)
 LAYOUT_COMMON += grade_1188/flow/released_pins.tcl
 endif
-stage_script = $(or $(if $(LAYOUT_OWN_DIR),$(wildcard $(LAYOUT_OWN_DIR)/$(1).tcl)),flow/$(1).tcl)
+stage_script = $(firstword $(call own_stage_scripts,$(1)) flow/$(1).tcl)
 
 # Run one stage script, keeping its log
 define layout_stage
@@ -65,20 +72,20 @@ slices: $(LAYOUT_DIR)/4_slices.odb
 place: $(LAYOUT_DIR)/5_place.odb
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(OUTLINE) flow/floorplan.tcl \
-  flow/pin_regions.tcl $(LAYOUT_COMMON)
+  flow/pin_regions.tcl $(LAYOUT_COMMON) $(call own_stage_scripts,floorplan)
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/2_power_grid.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/power_grid.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/2_power_grid.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/power_grid.tcl $(LAYOUT_COMMON) $(call own_stage_scripts,power_grid)
 	$(call layout_stage,power_grid)
 
-$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/3_scan_swap.odb: $(LAYOUT_DIR)/2_power_grid.odb flow/scan_swap.tcl $(LAYOUT_COMMON) $(call own_stage_scripts,scan_swap)
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_DIR)/4_slices.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/place_slices.tcl $(LAYOUT_COMMON)
+$(LAYOUT_DIR)/4_slices.odb: $(LAYOUT_DIR)/3_scan_swap.odb flow/place_slices.tcl $(LAYOUT_COMMON) $(call own_stage_scripts,place_slices)
 	$(call layout_stage,place_slices)
 
 $(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/4_slices.odb $(FUNC_SDC) flow/place.tcl flow/first_stage.tcl flow/stitch_scan.tcl \
-  flow/pin_regions.tcl $(LAYOUT_COMMON)
+  flow/pin_regions.tcl $(LAYOUT_COMMON) $(call own_stage_scripts,place)
 	$(call layout_stage,place)
 
 # The stage scripts write these beside their database. The empty recipes make
@@ -93,12 +100,12 @@ LAYOUT_LATE := flow/corners.tcl flow/reports.tcl flow/first_stage.tcl flow/clock
 
 cts: $(LAYOUT_DIR)/6_cts.odb
 
-$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(FUNC_SDC) flow/cts.tcl $(LAYOUT_LATE)
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/5_place.odb $(FUNC_SDC) flow/cts.tcl $(LAYOUT_LATE) $(call own_stage_scripts,cts)
 	$(call layout_stage,cts)
 
 route: $(LAYOUT_DIR)/7_route.odb
 
-$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(FUNC_SDC) flow/route.tcl $(LAYOUT_LATE)
+$(LAYOUT_DIR)/7_route.odb: $(LAYOUT_DIR)/6_cts.odb $(FUNC_SDC) flow/route.tcl $(LAYOUT_LATE) $(call own_stage_scripts,route)
 	$(call layout_stage,route)
 
 FINAL_DEF := $(LAYOUT_DIR)/8_final.def
@@ -109,7 +116,7 @@ final: $(LAYOUT_DIR)/8_final.odb
 
 # An ECO makes its final database from the released one instead
 ifeq ($(ECO),)
-$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb $(FUNC_SDC) flow/final.tcl $(LAYOUT_LATE)
+$(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb $(FUNC_SDC) flow/final.tcl $(LAYOUT_LATE) $(call own_stage_scripts,final)
 	$(call layout_stage,final)
 endif
 

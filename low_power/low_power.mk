@@ -6,9 +6,11 @@
 # The revision's RTL is the released RTL with the ECO 1 patch and the
 # revision's own patch on top. Its folder holds a copy of each unit that the
 # revision's design file takes from it, and a copy of the whole bench folder;
-# the ECO 1 patches go on first, then the revision's.
-LOW_POWER_SRC := build/low_power/src
-LOW_POWER_DESIGN := low_power/callanderine_ltm_low_power.json
+# the ECO 1 patches go on first, then the revision's. The compact derivative
+# patches copies of its own in the same way.
+LOW_POWER_VARIANT := $(if $(COMPACT),compact,low_power)
+LOW_POWER_SRC := build/$(LOW_POWER_VARIANT)/src
+LOW_POWER_DESIGN := $(LOW_POWER_VARIANT)/callanderine_ltm_$(LOW_POWER_VARIANT).json
 LOW_POWER_UNITS := $(shell python3 scripts/design_field.py --design $(LOW_POWER_DESIGN) files | tr ' ' '\n' | \
   sed -n 's|^$(LOW_POWER_SRC)/rtl/||p')
 LOW_POWER_ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco1_tall_frames.patch
@@ -34,7 +36,7 @@ $(LOW_POWER_SRC)/patched: $(LOW_POWER_SRC)/inputs.stamp
 $(sort $(filter $(LOW_POWER_SRC)/%,$(DESIGN_FILES) $(BENCH_SOURCES))): $(LOW_POWER_SRC)/patched ;
 
 # Every stage that reads the patched units waits for them
-ifneq ($(LOW_POWER),)
+ifneq ($(LOW_POWER)$(COMPACT),)
 $(SYNTH_DIR)/inputs.stamp $(BENCH_DIR)/inputs.stamp $(TALL_DIR)/inputs.stamp $(EQUIV_DIR)/inputs.stamp: $(LOW_POWER_SRC)/patched
 signoff-ci xcheck design-files: $(LOW_POWER_SRC)/patched
 endif
@@ -53,7 +55,7 @@ LOW_POWER_FINAL_LIBERTY := $(patsubst $(LIB_DIR)/%.gz,build/lib/%, \
   $(patsubst %,$(LIB_DIR)/%.lib,$(MACROS))
 
 low-power-equiv-final: $(FINAL_NETLIST)
-	@$(MAKE) --no-print-directory LOW_POWER=1 equiv EQUIV_DIR=$(BUILD)/equiv_final EQUIV_NETLIST=$(FINAL_NETLIST) \
+	@$(MAKE) --no-print-directory $(if $(COMPACT),COMPACT,LOW_POWER)=1 equiv EQUIV_DIR=$(BUILD)/equiv_final EQUIV_NETLIST=$(FINAL_NETLIST) \
 	  EQUIV_LIBERTY="$(LOW_POWER_FINAL_LIBERTY)"
 
 # Clock gates of the final layout

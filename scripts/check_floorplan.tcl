@@ -11,7 +11,7 @@ set failed 0
 
 # Rules
 set aspect 1.25
-set target_utilization 53.0
+set target_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 53.0}]
 set utilization_tolerance 1.5
 set halo 1.0
 set channel_rows 14.0
@@ -87,6 +87,34 @@ if {$stage eq "floorplan"} {
       $utilization $target_utilization $utilization_tolerance]
 } else {
   puts [format "note: utilization at placement %.2f%% with %d cells, taps left out" $utilization $cells]
+}
+
+# Lane registers inside the engine's region
+# The region runs east of u_dly2 to the level-1 memories, and from the top of
+# u_win0 to the lower of the delay line's top and u_lvl_c's halo.
+if {$stage eq "placement"} {
+  set macros [find_macros $block]
+  set grow [expr {round($halo * $dbu)}]
+  set engine_lx [expr {[[[dict get $macros u_dly2] getBBox] xMax] + $grow}]
+  set engine_ux [expr {[[[dict get $macros u_lvl_a] getBBox] xMin] - $grow}]
+  set engine_ly [expr {[[[dict get $macros u_win0] getBBox] yMax] + $grow}]
+  set engine_uy [expr {min([[[dict get $macros u_dly0] getBBox] yMax], [[[dict get $macros u_lvl_c] getBBox] yMin] - $grow)}]
+  set lane_registers 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![regexp {lane\\?\[\d+\\?\]\.(?:[^.]+\.)*(window_q|r[123]_)} [$inst getName]] || \
+        ![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr lane_registers
+    set box [$inst getBBox]
+    if {[$box xMin] < $engine_lx || [$box xMax] > $engine_ux || [$box yMin] < $engine_ly || [$box yMax] > $engine_uy} {
+      lappend outside [$inst getName]
+    }
+  }
+  result [expr {$lane_registers > 0 && [llength $outside] == 0}] [format \
+    "lane registers inside the engine region %.2f %.2f %.2f %.2f: %d of %d outside %s" [um $engine_lx] [um $engine_ly] \
+    [um $engine_ux] [um $engine_uy] [llength $outside] $lane_registers [lrange $outside 0 2]]
 }
 
 # Macros upright, inside the die and on the grid

@@ -157,7 +157,7 @@ endif
 
 # The clock-gated revision's excerpt also gives the paths into the gates'
 # enables and the scan hops between gated and free flops
-ifneq ($(LOW_POWER),)
+ifneq ($(LOW_POWER)$(COMPACT),)
 EXCERPT_ECO_ENV = EXCERPT_GATES=1
 endif
 

@@ -23,6 +23,12 @@ def move_pin(text, pin, edge_x):
     return changed
 
 
+def move_lane_register(text, x, y):
+    pattern = re.compile(r"(- \S*lane\\\[0\\\]\.u_lane\.window_q\\\[0\\\]\S* SDFH\S+ .*?(?:PLACED|FIXED|FIRM) \( )(-?\d+ -?\d+)( \))")
+    changed, count = pattern.subn(lambda match: match.group(1) + "%d %d" % (x, y) + match.group(3), text, count=1)
+    return changed if count == 1 else None
+
+
 def tie_off_gate(text):
     nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
     gate = re.search(r"^\s*- (\S+) ICG\S+ ", text, re.M)
@@ -58,6 +64,15 @@ def main():
         ("rotated_macro", rotate_macro(text, "u_dly1"), "FAIL macro u_dly1 upright"),
         ("moved_pin", move_pin(text, "s_axis_tvalid", die_ux - 42), "FAIL pin sides"),
     ]
+
+    # A lane register moved into the channel between u_dly0 and u_dly1
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    if re.search(r"^\s*- \S+ SDFH", text, re.M):
+        moved = move_lane_register(text, 28 * units, 50 * units)
+        if moved is None:
+            print("bad input moved_register: no placed window register of lane 0")
+            return 1
+        cases.append(("moved_register", moved, "FAIL lane registers inside the engine region"))
 
     # A gate with its test enable tied low, on a layout that has gates and chains
     tied_gate = tie_off_gate(text)

@@ -6,7 +6,7 @@ TALL_DIR := $(BUILD)/tall
 TALL_DATA := $(TALL_DIR)/data
 TALL_RUNS := max_height back_to_back
 TALL_TOP := tall_frames_tb
-TALL_BENCH := $(if $(ECO),$(ECO_SRC)/tb,$(if $(LOW_POWER),build/low_power/src/tb,tb))/tall_frames_tb.sv
+TALL_BENCH := $(if $(ECO),$(ECO_SRC)/tb,$(if $(LOW_POWER)$(COMPACT),build/$(VARIANT)/src/tb,tb))/tall_frames_tb.sv
 TALL_SOURCES := $(DESIGN_FILES) $(wildcard tb/models/*.v) $(TALL_BENCH)
 
 tall-frames: $(TALL_DIR)/passed

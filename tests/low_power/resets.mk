@@ -9,7 +9,7 @@ RESET_NETLIST ?= $(BUILD)/layout/8_final.v
 RESET_NETLIST_DIR ?= $(RESET_DIR)/netlist
 RESET_FAULT_DIR ?= $(RESET_DIR)/faults
 RESET_FAULTS := $(wildcard tests/low_power/faults/*.patch)
-RESET_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LOW_POWER=1
+RESET_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(if $(COMPACT),COMPACT,LOW_POWER)=1
 
 # Give the time since $$start in tenths of a second
 define reset_elapsed
@@ -48,7 +48,7 @@ low-power-reset-rtl: $(LOW_POWER_SRC)/patched
 # the project's other netlist checks do. Both the synthesized and the
 # stitched netlist keep the scan ports, which the bench holds at 0.
 low-power-reset-netlist: $(LOW_POWER_SRC)/patched $(CELL_MODELS)
-	@test -n "$(LOW_POWER)" || { echo "low-power-reset-netlist: runs on the clock-gated revision, give LOW_POWER=1"; exit 1; }
+	@test -n "$(LOW_POWER)$(COMPACT)" || { echo "low-power-reset-netlist: runs on the clock-gated revision or its derivative, give LOW_POWER=1 or COMPACT=1"; exit 1; }
 	@test -f "$(RESET_NETLIST)" || { echo "low-power-reset-netlist: FAIL no netlist at $(RESET_NETLIST)"; exit 1; }
 	@test -f "$(RESET_BENCH)" || { echo "low-power-reset-netlist: FAIL no bench at $(RESET_BENCH)"; exit 1; }
 	@mkdir -p $(RESET_NETLIST_DIR)
