@@ -302,7 +302,8 @@ signoff: $(FINAL_GDS) handoff
 # The released grade's steps run first, then each other grade's steps in make
 # calls of that grade, then the ECO's bench on both grades and its counter
 # proof, then the clock-gated revision's bench, reset-value runs, synthesis,
-# placement and early sign-off.
+# placement and early sign-off, then the compact derivative's RTL check,
+# synthesis, placement, early sign-off and floorplan and scan check.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
 CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
@@ -310,12 +311,14 @@ CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=11
   GRADE=1188+ECO=1:signoff-ci
 CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
   LOW_POWER=1:synth LOW_POWER=1:place LOW_POWER=1:early
+CI_COMPACT_STEPS := COMPACT=1:compact-rtl-same COMPACT=1:synth COMPACT=1:place COMPACT=1:early \
+  COMPACT=1:floorplan-check
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
 	@passed=0; \
 	for step in $(CI_STEPS) $(foreach grade,$(CI_GRADES),$(addprefix GRADE=$(grade):,$(CI_GRADE_STEPS))) $(CI_ECO_STEPS) \
-	    $(CI_LOW_POWER_STEPS); do \
+	    $(CI_LOW_POWER_STEPS) $(CI_COMPACT_STEPS); do \
 	  step=$${step/:/ }; step=$${step//+/ }; \
 	  echo "ci: $$step"; \
 	  start=$$SECONDS; \

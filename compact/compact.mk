@@ -60,3 +60,15 @@ endif
 
 floorplan-check-final: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN)
+
+# Density and routing use of each region at placement
+.PHONY: region-density
+
+region-density: $(LAYOUT_DIR)/5_place.odb scripts/region_density.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	REGION_DB=$< LAYOUT_THREADS=4 $(ROUTER) scripts/region_density.tcl > $(LAYOUT_DIR)/reports/region_density.log 2>&1 \
+	  || { tail -n 5 $(LAYOUT_DIR)/reports/region_density.log; exit 1; }
+	@grep -q '^region density: done' $(LAYOUT_DIR)/reports/region_density.log || \
+	  { echo "region-density: the report did not finish"; exit 1; }
+	@sed -n '/^region density: /,/^region density: done/p' $(LAYOUT_DIR)/reports/region_density.log | \
+	  grep -v 'done$$' | tee $(LAYOUT_DIR)/reports/region_density.rpt
