@@ -135,9 +135,12 @@ SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_SIGNOFF_TOLERANCE_PCT := 2
 HANDOFF_MODEL_TOLERANCE_PS := 5
 
-# The clock-gated revision's SS shift model reads up to 7.0 ps less setup
-# slack than flat timing on scan inputs whose first flop sits behind a clock
-# gate, with 7.8 ns of slack left. A model on the safe side by that much is
+# A scan flop whose D input is tied low takes the SI setup arc of its !D*SE
+# condition in shift, 9.9 ps at SS, and the unconditional arc of 16.9 ps in
+# the functional mode. The views are written from the functional
+# constraints, so the clock-gated revision's SS shift model reads 7.0 ps less
+# setup slack than flat timing at scan_in[27], whose first flop has D tied
+# low, with 7.8 ns of slack left. A model on the safe side by that much is
 # accepted there, and the optimistic side keeps the 5 ps.
 ifneq ($(LOW_POWER),)
 HANDOFF_MODEL_PESSIMISM_PS := 10

@@ -67,7 +67,13 @@ Of the 1,403 flops on a free clock:
   delay line, collapse and pyramid builder. All of them load on every edge.
 - 23 are ``cycle`` and ``slot`` of ``u_frame_ctrl``, whose enable is the OR of
   the reset, ``frame_start`` and ``frame_busy``. Synthesis gave them no gate
-  and its log names no reason.
+  and its log names no reason. A synthesis of ``frame_ctrl`` alone with the
+  same settings and gate, the functional clock and a 380 ps input budget
+  gave both counters gates, so a rule that applies only in the whole design
+  withholds them, and which one was not found. The counters load on every
+  edge while a frame is in progress and hold only between frames, so a gate
+  would save little: the 23 flops take about 0.013 mW at the revision's mean
+  of 0.56 uW of sequential power a flop (5.298 mW over 9,415 flops).
 - The rest are single registers and small sets with an enable of their own,
   under the least width.
 
