@@ -72,3 +72,11 @@ region-density: $(LAYOUT_DIR)/5_place.odb scripts/region_density.tcl
 	  { echo "region-density: the report did not finish"; exit 1; }
 	@sed -n '/^region density: /,/^region density: done/p' $(LAYOUT_DIR)/reports/region_density.log | \
 	  grep -v 'done$$' | tee $(LAYOUT_DIR)/reports/region_density.rpt
+
+# Messages of the abstract's bad copies on the smaller die
+# A strap taken out of the M8 cover and an M6 cover shrunk by one strip leave
+# areas that follow from the derivative's outline and grid.
+ifneq ($(COMPACT),)
+HANDOFF_LEF_FAIL_strap := FAIL obstructions and pins on M8 leave 527.130 um2
+HANDOFF_LEF_FAIL_cover := FAIL obstruction on M6 covers 99.39% of the die
+endif

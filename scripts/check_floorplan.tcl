@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
     continue
   }
   incr cells
@@ -86,7 +86,7 @@ if {$stage eq "floorplan"} {
     [format "utilization at the floorplan: %.2f%%, want %.0f%% within %.1f points" \
       $utilization $target_utilization $utilization_tolerance]
 } else {
-  puts [format "note: utilization at placement %.2f%% with %d cells, taps left out" $utilization $cells]
+  puts [format "note: utilization of the placed design %.2f%% with %d cells, taps and fillers left out" $utilization $cells]
 }
 
 # Lane registers inside the engine's region
@@ -297,7 +297,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Follow a net through repair buffers to the scan inputs and scan outputs it reaches
+# Follow a net through repair buffers and inverters to the scan inputs and scan outputs it reaches
 proc chain_loads {net} {
   set inputs {}
   set outputs {}
@@ -315,7 +315,7 @@ proc chain_loads {net} {
         set master [[[$iterm getInst] getMaster] getName]
         if {$pin eq "SI"} {
           lappend inputs [$iterm getInst]
-        } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
           lappend further [[[$iterm getInst] findITerm Y] getNet]
         }
       }
