@@ -218,3 +218,35 @@ released power figures before its patch and flow were written.
      - Gating the SRAM clocks by their enables lowers the reported total by 16.55 mW only because the views charge 1.345 pJ on every edge whatever the enable, so a goal on the total would be met by a property of the model.
      - The SRAM clocks stay ungated, and the goal is on standard-cell power (``cell_power_mw``, at most 20.0 mW).
      - The revision's sign-off with ``cell_power_mw`` against its goal, and the power table by group in the run record of the revision's sign-off.
+
+Compact derivative
+------------------
+
+The plan for the compact derivative of the clock-gated revision (release
+1.4) was read against the smaller outline, the macros' sizes and the
+revision's placement before its floorplan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CD-1
+     - high
+     - East of ``u_dly2`` the core is about 83 um wide and 203 um tall. ``u_lvl_a`` and ``u_lvl_b`` with halos take 172 um of the level column, so ``u_lvl_c`` (44 um) cannot join them. An engine 92 um tall at 60%, over a south band of 86 um for ``u_win0``, leaves 25 um under the north pins for about 2,000 um2 of register file and curve table cells (92%), and the stack needs 221 of the 203 um. The average of 47% hides this, because about 8,000 um2 of the free area lies in the west channels and over the delay block.
+     - The floorplan document gives the height budget of the strip east of ``u_dly2`` before the first placement (south band 85.04 um, engine 74.25 um in five bands of 55 rows, control region 44.02 um), places ``u_lvl_c`` against the north edge a channel west of the level column with the reason, and shows the width budget of the south band, which holds two macros (Callanderine-LTM floorplan, section The compact derivative).
+     - The floorplan document's budget; ``make COMPACT=1 floorplan-check`` (macros upright inside the core, halos and gaps free of cells, every lane register inside the engine's region, seen failing on a copy with one register moved out); the placement record with the density and routing use of each region (run record: Floorplan and placement of the compact derivative).
+   * - CD-2
+     - low
+     - The north edge carries 106 AXI4-Lite pins and ``clk``, ``axil_clk``, ``rst_n`` and ``axil_rst_n``, 110 in all, not 106.
+     - The north pins take the whole north edge in the released order, 110 pins from 1.164 to 163.692 um at a least pitch of 0.096 um.
+     - ``make COMPACT=1 compact-pin-order`` on the derivative's LEF (every pin on its released edge in the released order), seen failing on copies with two neighbouring pins swapped, a pin moved to another edge and a pin deleted; part of ``make COMPACT=1 handoff-check``.
+   * - CD-3
+     - low
+     - The engine's span from ``u_dly2`` to the level column's pin strip narrows only by the core's 19 um, not to the 56 um first stated, so an engine planned at 56 um would be about 12 um taller than needed.
+     - The engine's register columns take 54.83 um from ``u_dly2``'s halo to the 12 um strip beside ``u_lvl_a``, and its region is 66.83 um wide to that memory's halo. The one-bit registers stand under other columns, so the tiles of 10.97 um hold every lane. The reserve of the height budget is 0.98 um under the halo of ``u_lvl_c``.
+     - The floorplan document's budget; the bit-slice stage's log (``engine array 79.18 86.40 to 134.01 160.65 um, tiles 10.97 x 14.85 um, bands of 55 rows``) and the placement record.

@@ -473,3 +473,156 @@ the gated subtrees against the free leaves. At SS the ``clk`` registers see
 (released 22.6 ps), and ``axil_clk`` 243.8 ps with 11.4 ps. The SRAM clock
 pins lie within 17.8 ps of the register mean. The wider skew costs hold: the
 tree stage adds 4,495 hold buffers against 2,471 in the released layout.
+
+The compact derivative
+----------------------
+
+The compact derivative places the clock-gated revision's netlist in a slot
+about a fifth smaller, for a cost-down SoC that takes it as a block of its
+own. It keeps the macros, their order from west to east, the power grid's
+layers and pitches, the bit-slice engine and every pin's edge and order, and
+is built with ``make COMPACT=1`` from its own stage scripts
+(``compact/flow``), the revision's scan, placement and clock tree stages, and
+the released floorplan, grid, routing and final stages.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot gives the die at most 34,000 um2 at the released aspect of 1.25.
+The die of a core of ``n`` rows is that of a core of ``n + 10`` rows, because
+the margins add 20 sites and 5 rows at each side, so its area is
+0.05832 (``n`` + 10)\ :sup:`2` um2. ``compact/flow/size_outline.tcl`` takes
+the largest ``n`` within the limit and writes ``compact/outline.tcl``:
+
+=========================  ==============================
+quantity                   value
+=========================  ==============================
+core                       162.648 x 203.310 um, 753 rows
+die                        164.808 x 206.010 um, 33,952.1 um2
+cell area                  5,838.4 um2 (the revision's netlist)
+scan growth                686.4 um2
+macro area                 15,076.6 um2
+utilization                65.32% (released 52.99%)
+=========================  ==============================
+
+The macros keep their size, so the area left for cells falls from about
+26,100 to about 17,900 um2, and the average density of the free area rises
+from about 32% to about 47% after routing. The floorplan check holds the
+derivative's floorplan to 65.3% within 1.5 points (``make COMPACT=1
+floorplan-check``).
+
+Macros of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released floorplan script places the macros by the same rules in the
+smaller core, so every position follows from the outline:
+
+========  ======  ===================================  ==========================
+macro     orient  box (um)                             place
+========  ======  ===================================  ==========================
+u_dly0    MY      1.080 1.392 21.410 167.992           west and south edges
+u_dly1    R0      37.518 1.392 57.848 167.992          east of channel 1
+u_dly2    MY      57.848 1.392 78.178 167.992          back to back with u_dly1
+u_win0    MY      94.286 1.392 111.006 85.392          east of channel 2
+u_lvl_b   R0      147.008 1.392 163.728 85.392         east and south edges
+u_lvl_a   R0      147.008 85.872 163.728 169.872       over u_lvl_b
+u_lvl_c   R0      114.180 162.624 130.900 204.624      north edge, a channel west
+                                                       of the level-1 column
+========  ======  ===================================  ==========================
+
+The west block (three delay macros and two channels) keeps its 93.2 um width
+and 166.6 um height, so the band north of it is 35.7 um tall and the strip
+east of ``u_dly2`` is 85.55 um wide (released 104.1 um).
+
+``u_lvl_c`` cannot join the level-1 column, whose two macros and gap take
+168.5 of the core's 203.3 um. In the south band the space between
+``u_win0`` and ``u_lvl_b`` is 36.0 um. ``u_lvl_c`` (16.72 um) would leave
+19.3 um there for the register channel of ``u_win0``'s pins, its own pins and
+the strip beside ``u_lvl_b``, where each of the three needs 12 to 16 um.
+It therefore stands against the north edge, a full channel (16.108 um) west
+of the level-1 column, as in the released floorplan. Its pins face west into
+the control region, and its bottom edge sets the top of the engine.
+
+Height budget of the strip east of u_dly2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip east of ``u_dly2`` holds the window SRAM, the three level memories,
+the engine, the window generators, the collapse unit, the register file and
+the curve tables, while about 8,000 um2 of the free area lies in the west
+channels and the band over the delay line, which serve only the delay-line
+registers, the pixel input and the pyramid builder's first rows. The strip's
+203.31 um are shared out before placement:
+
+==============  ================  ===========  ===================================
+band            y (um)            height (um)  contents
+==============  ================  ===========  ===================================
+south band      1.35 to 86.39     85.04        ``u_win0`` with its halo, the window
+                                               generators and the collapse unit
+engine          86.39 to 160.64   74.25        five bands of 55 rows
+control region  160.64 to 204.66  44.02        register file, curve tables and
+                                               ``u_lvl_c``, under the north pins
+==============  ================  ===========  ===================================
+
+The engine starts at the first row over the halo of ``u_win0``, and its bands
+take whole rows up to the halo of ``u_lvl_c`` (161.62 um), which leaves 0.98
+um of reserve. The width budget of the south band, which holds two macros, is
+the 16.108 um channel for ``u_dly2``'s pins, 16.72 um of ``u_win0``, 36.0 um
+between ``u_win0`` and ``u_lvl_b`` (34.0 um between their halos) and 16.72 um
+of ``u_lvl_b``, 85.55 um in all. The control region, which holds
+``u_lvl_c``, is 36.0 um wide west of it and 32.8 um east of it, where the
+corner over ``u_lvl_a`` keeps the output registers.
+
+Engine array of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine spans from ``u_dly2``'s halo to the 12 um strip that keeps the
+pin registers and hold buffers of ``u_lvl_a``, 66.83 um to the halo of
+``u_lvl_a`` against 85.4 um released, and its register columns take the
+54.83 um west of the strip. Five tiles of 10.97 um (released 14.68 um)
+cannot hold the lane's eight register columns of 11.23 um, so
+``compact/flow/place_slices.tcl`` stacks each one-bit register under the
+shortest column of its stage (``r1_sign`` under ``r1_slope``, ``r2_sign``
+under ``r2_f``), and the six columns take 8.42 um. The engine's cells, about
+3,300 um2 at placement, fill about two thirds of its 4,962 um2, and the
+first-stage box of 4.5 um above and below each stack stays inside the 14.85 um
+band.
+
+The engine region check of the floorplan check holds every lane register
+between the halos of ``u_dly2``, ``u_win0``, ``u_lvl_a`` and ``u_lvl_c``.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal pin keeps the edge and the order along it that it has in the
+released abstract, so that the SoC's channels to the ISP stages, the fabric
+and the scan controller keep their shape. ``compact/flow/ordered_pins.tcl``
+reads the released abstract and maps each edge's pins onto the derivative's
+region of that edge: the pixel input north of the delay macros, the pixel
+output north of ``u_lvl_a``, the 110 north pins over the whole north edge,
+each snapped to its layer's tracks and at least two tracks from the one
+before. Where the released spacing fits, as on the east edge, it is kept,
+and elsewhere it is scaled down. The scan pins are placed by the released
+floorplan script in their slots of 1/32 of the core width, which keeps their
+order. The floorplan writes the pins into ``1_floorplan_pins.lef`` beside its
+database, and the placement stage holds every pin to it.
+
+=====  =====  ===================  =====  ================
+edge   pins   span (um)            scale  least pitch (um)
+=====  =====  ===================  =====  ================
+west   19     169.068 to 204.588   0.604  0.096
+east   19     170.988 to 172.716   1.000  0.096
+north  110    1.164 to 163.692     0.893  0.096
+south  65     3.132 to 161.676     0.898  0.768
+=====  =====  ===================  =====  ================
+
+``make COMPACT=1 compact-pin-order`` compares the derivative's abstract with
+the released one, edge by edge, and must fail on copies with two neighbouring
+pins swapped, one pin moved to another edge and one pin deleted.
+
+Power grid of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the released layers, widths and pitches. The bumps of each
+rail stand 50 um apart as released, so the smaller die gets 12 feed points on
+VDD (released 20) and 12 on VSS (released 12), printed by
+``scripts/power_sources.tcl`` into the derivative's sign-off configuration.

@@ -16,13 +16,13 @@ foreach name $macro_names {
 }
 
 # Find the engine's height from its registers
-# The array runs from the lowest lane register's band to one row over the
-# highest curve broadcast copy.
+# The array runs from the top of u_win0's halo to one row over the highest
+# lane register or curve broadcast copy.
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
 set engine_ly ""
 set engine_uy ""
 foreach inst [$block getInsts] {
-  if {![regexp {(lane\\?\[\d+\\?\]\.|copies\\?\[\d+\\?\]\.broadcast_q)} [$inst getName]] || \
+  if {![regexp {lane\\?\[\d+\\?\]\.(?:[^.]+\.)*(window_q|r[123]_)|copies\\?\[\d+\\?\]\.broadcast_q} [$inst getName]] || \
       ![regexp {^SDFH} [[$inst getMaster] getName]]} {
     continue
   }
