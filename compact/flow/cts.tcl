@@ -1,4 +1,4 @@
-# Compact clock tree with folded gated subtrees
+# Compact clock tree with gated banks of even depth
 
 source flow/corners.tcl
 source flow/checks.tcl
@@ -135,6 +135,45 @@ proc flatten_gated_subtree {gate max_flops max_span} {
   return [llength $sinks]
 }
 
+# Put a buffer between a clock gate and the bank that it drives directly
+proc buffer_gated_bank {gate buffer_master index} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+    lappend sinks $iterm
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $buffer_master gated_bank_buffer_$index]
+  set bank_net [odb::dbNet_create $block gated_bank_clock_$index]
+  $bank_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $bank_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $bank_net
+  }
+  $buffer setLocation [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  return [llength $sinks]
+}
+
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked about
 # 150 ps before the registers around them. They are hung on the register tree
@@ -161,23 +200,40 @@ foreach inst [$block getInsts] {
 }
 set folded 0
 set flops 0
-set folded_ports {}
+set changed_ports {}
 foreach gate $gates {
   set count [flatten_gated_subtree $gate 8 100.0]
   if {$count > 0} {
     incr folded
     incr flops $count
-    lappend folded_ports [clock_port_of [[$gate findITerm CLK] getNet]]
+    lappend changed_ports [clock_port_of [[$gate findITerm CLK] getNet]]
   }
 }
 puts "clock tree: $folded gated subtrees folded into one buffer, $flops flops"
 
-# Build the trunks above the folded gates again
-# The first build balanced each trunk against the subtrees as they were, and
-# left the gates of the folded ones about 16 ps early. The second build keeps
-# the nets behind the gates and their buffers.
+# Give every bank that its gate drives directly a buffer of its own
+# The builder balances the gates under one leaf as a group, so a gate that
+# drives its bank directly came out about 15 ps ahead of the gates beside it
+# that drive theirs through one buffer.
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set buffered 0
+set flops 0
+foreach gate $gates {
+  set count [buffer_gated_bank $gate $buffer_master $buffered]
+  if {$count > 0} {
+    incr buffered
+    incr flops $count
+    lappend changed_ports [clock_port_of [[$gate findITerm CLK] getNet]]
+  }
+}
+puts "clock tree: $buffered gated banks given a buffer of their own, $flops flops"
+detailed_placement
+
+# Build the trunks above the changed gates again
+# The first build balanced each trunk against the subtrees as they were.
+# The second build keeps the nets behind the gates and their buffers.
 set trunk_nets {}
-foreach port [lsort -unique $folded_ports] {
+foreach port [lsort -unique $changed_ports] {
   lappend trunk_nets [[[$block findBTerm $port] getNet] getName]
 }
 if {[llength $trunk_nets]} {
@@ -207,7 +263,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
 set index 0
 foreach entry $sram_pins {
   lassign $entry pin clock_net
