@@ -301,16 +301,17 @@ signoff: $(FINAL_GDS) handoff
 # Continuous integration
 # The released grade's steps run first, then each other grade's steps in make
 # calls of that grade, then the ECO's bench on both grades and its counter
-# proof, then the clock-gated revision's bench, reset-value runs, synthesis,
-# placement and early sign-off, then the compact derivative's RTL check,
-# synthesis, placement, early sign-off and floorplan and scan check.
+# proof, then the clock-gated revision's bench, reset-value runs and
+# synthesis, then the compact derivative's RTL check, synthesis, placement,
+# early sign-off and floorplan and scan check. The revision's placement and
+# early sign-off run in its make signoff alone, which keeps CI near 20 minutes.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
 CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
 CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=1188+ECO=1:design-files \
   GRADE=1188+ECO=1:signoff-ci
 CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
-  LOW_POWER=1:synth LOW_POWER=1:place LOW_POWER=1:early
+  LOW_POWER=1:synth
 CI_COMPACT_STEPS := COMPACT=1:compact-rtl-same COMPACT=1:synth COMPACT=1:place COMPACT=1:early \
   COMPACT=1:floorplan-check
 

@@ -41,6 +41,21 @@ callanderine_ltm_1188_eco1,setup_slack_ns,0.033972
 callanderine_ltm_1188_eco1,synth_cells,44616
 callanderine_ltm_1188_eco1,timed_endpoints,41242
 callanderine_ltm_1188_eco1,wire_length_um,381495
+callanderine_ltm_compact,bench_cycles_per_kpixel,2000
+callanderine_ltm_compact,bench_latency_cycles,29731
+callanderine_ltm_compact,cell_area_um2,7569.25
+callanderine_ltm_compact,cell_power_mw,15.2943
+callanderine_ltm_compact,core_area_um2,33068
+callanderine_ltm_compact,die_area_um2,33952.1
+callanderine_ltm_compact,excepted_endpoints,0
+callanderine_ltm_compact,exceptions,2
+callanderine_ltm_compact,hold_slack_ns,0.001911
+callanderine_ltm_compact,period_ns,0.941
+callanderine_ltm_compact,power_mw,56.3151
+callanderine_ltm_compact,setup_slack_ns,0.051769
+callanderine_ltm_compact,synth_cells,36592
+callanderine_ltm_compact,timed_endpoints,41214
+callanderine_ltm_compact,wire_length_um,370895
 callanderine_ltm_eco1,bench_cycles_per_kpixel,2000
 callanderine_ltm_eco1,bench_latency_cycles,29731
 callanderine_ltm_eco1,cell_area_um2,7338.96
