@@ -626,3 +626,30 @@ The grid keeps the released layers, widths and pitches. The bumps of each
 rail stand 50 um apart as released, so the smaller die gets 12 feed points on
 VDD (released 20) and 12 on VSS (released 12), printed by
 ``scripts/power_sources.tcl`` into the derivative's sign-off configuration.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's tree stage (``compact/flow/cts.tcl``) builds the revision's
+gated tree with three changes, each from a decomposition of the skew of a
+routed layout (run record: Clock tree and routing of the compact derivative):
+
+- It folds each two-level gated subtree of at most 8 flops over at most
+  100 um into its top buffer, because the second level cost more than the
+  trunk made up.
+- It gives every gate that drives its bank directly a ``BUFx12`` at the
+  middle of the bank, because the builder balances a leaf's gates as a group
+  and those banks came out about 13 ps ahead of the buffered ones. The
+  trunks above the changed gates are then built again with
+  ``clock_tree_synthesis -clk_nets``.
+- It hangs each SRAM clock buffer on the clock net in front of a gate before
+  hold repair, so that no hold is repaired against a gated SRAM clock.
+
+It then repairs the slew of the ``scan_en`` tree with the case analysis on
+``scan_en`` lifted, since the placement stage moves the gates after that tree
+was repaired. In the routed layout the ``clk`` registers see 239.2 ps of mean
+insertion at SS with 27.4 ps of skew (revision 49.3 ps), ``axil_clk`` 231.7
+ps with 25.1 ps, and the SRAM clock pins lie within 10.5 ps of one another.
+The tree stage adds 3,763 hold buffers and routing 1,539 (revision 4,528 and
+1,646). In the final layout 1,088 of the 1,102 gates stand inside the box of
+their bank (``make COMPACT=1 low-power-gates``).

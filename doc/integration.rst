@@ -518,9 +518,11 @@ standard cells' 14.8 mW, 6.7 mW is in the clock trees and gates.
 Use the revision's own timing models. Each agrees with flat timing of the
 set within 0.8 ps on every port, but one. In shift mode the model of
 ``scan_in[27]`` reads 7.0 ps (SS) and 2.75 ps (TT) less setup slack than flat
-timing, on a path with 7.8 ns to spare, because its first flop sits behind a
-gate. Flat timing of the set reads 8.0 ps
-less setup than the sign-off at SS.
+timing, on a path with 7.8 ns to spare. Its first flop has its D input tied
+low, so in shift its SI setup is that of the cell's ``!D*SE`` arc (9.9 ps at
+SS), while the model, written from the functional constraints, carries the
+unconditional arc of 16.9 ps into both modes. Flat timing of the set reads
+8.0 ps less setup than the sign-off at SS.
 
 The revision's SDC refers its budgets to reference pins of its own, the
 clock pins of ``u_level1_memory.u_lvl_a_wrap.data_q[89]`` for ``clk`` and of
@@ -543,3 +545,86 @@ clock         corner  early      late
 A driver needs no change: the revision keeps the register map of release
 1.2.1, and its reset values after ``rst_n`` alone and after ``axil_rst_n``
 alone are those of the interface description.
+
+The compact derivative
+----------------------
+
+Release 1.4 adds a compact derivative of the clock-gated revision for an SoC
+whose slot is about a fifth smaller. It is a block of its own with its own
+abstract: it does not swap with the released block, but every pin keeps its
+edge and its order along the edge, so that the channels to the ISP stages,
+the fabric and the scan controller keep their shape. Its hand-off set is
+built by ``make COMPACT=1 handoff`` into ``build/compact/handoff``, and its
+LEF, Liberty and SDC are in compact/views. The figures of this section are
+from the derivative's sign-off (run record: Sign-off of the compact
+derivative).
+
+These stay exactly as for the revision:
+
+- the RTL, the function, the register map, reset values and access rules,
+  the latency of 29,731 cycles, the pixel rate and the frame timing
+- the clocks, the port budgets in both modes, the scan ports and
+  ``scan_en``, which opens every clock gate in shift
+- every pin's name, direction, layer, edge and order along the edge
+- the supply pins on the M9 straps, the grid's layers and pitches, and the
+  bump pitch of 50 um on each rail
+
+The abstract is 164.808 x 206.010 um (33,952.1 um2). The pins stand on these
+spans of their edges, each at least two tracks (0.096 um) from the next:
+
+===============================================  ======  ======================
+ports                                            edge    span (um)
+===============================================  ======  ======================
+``s_axis_*``                                     west    y 169.068 to 204.588
+``m_axis_*``                                     east    y 170.988 to 172.716
+``s_axil_*``, ``clk``, ``axil_clk``, ``rst_n``,  north   x 1.164 to 163.692
+``axil_rst_n``
+``scan_in[i]``, ``scan_out[i]``, ``scan_en``     south   x 3.132 to 161.676
+===============================================  ======  ======================
+
+The derivative's bumps give 12 feed points on VDD and 12 on VSS, at the
+points of the ``[power]`` table of its sign-off configuration; place the
+SoC's bumps on that grid.
+
+These differ:
+
+==========================================  ===================  ===================
+quantity                                    derivative           revision
+==========================================  ===================  ===================
+die                                         164.808 x 206.010    183.384 x 229.230
+                                            um                   um
+standard-cell power at TT on the workload   15.3 mW              14.8 mW
+power at TT on the workload                 56.3 mW              55.8 mW
+``clk`` insertion at registers, SS / FF     239.2 / 143.1 ps     239.6 / 142.5 ps
+``clk`` register skew, SS / FF              27.4 / 22.6 ps       49.3 / 25.2 ps
+``axil_clk`` insertion, SS / FF             231.7 / 138.5 ps     243.8 / 144.3 ps
+setup slack, SS                             +51.8 ps             +30.9 ps
+hold slack, FF                              +1.9 ps              +2.6 ps
+static IR drop, VDD / VSS                   1.87% / 1.62%        0.97% / 1.50%
+==========================================  ===================  ===================
+
+The insertion delays are the flow's, from the routed layout. The thinnest
+hold is at a scan input port, ``scan_in[9]``, into its first flop, so the
+SoC's scan controller should not drive the scan inputs earlier than the
+budget's minimum of 0 ns after the clock.
+
+Use the derivative's own timing models. Each agrees with flat timing of the
+set within 0.8 ps on every port in both modes, the scan inputs included,
+and flat timing reads 8.4 ps less setup than the sign-off at SS. The SDC
+refers the budgets to the clock pins of
+``u_level1_memory.u_lvl_a_wrap.read_data[80]`` for ``clk`` and of
+``u_curve_table.entries[51].word_q[18]`` for ``axil_clk``, which the set's
+flat timing reaches at these arrivals:
+
+============  ======  =========  =========
+clock         corner  early      late
+============  ======  =========  =========
+``clk``       SS      218.04 ps  260.61 ps
+``clk``       TT      162.55 ps  192.72 ps
+``clk``       FF      131.20 ps  154.81 ps
+``axil_clk``  SS      213.13 ps  250.29 ps
+``axil_clk``  TT      158.68 ps  185.15 ps
+``axil_clk``  FF      128.11 ps  148.82 ps
+============  ======  =========  =========
+
+A driver needs no change from the revision.

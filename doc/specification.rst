@@ -584,6 +584,28 @@ abstract                           released     size and every pin
 scan chains                        500 flops    implementation limits
 =================================  ===========  =====================================
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (release 1.4) is the clock-gated revision in a
+smaller outline, for an SoC whose slot is about a fifth smaller. Its RTL,
+function, register map, clocks, modes, port budgets and latency are the
+revision's, so every section above holds for it unchanged, and its own
+copies of the revision's units must equal the revision's byte for byte. It
+is a new block with its own abstract, so its pins need not stand where the
+released ones do, but each keeps its edge and its order along the edge.
+
+=================================  ===============  ===================================
+figure                             target           source
+=================================  ===============  ===================================
+die area                           34,000 um2       locked limits of the derivative
+aspect                             1.25             released outline
+``cell_power_mw``                  20.0 mW          locked limits of the derivative
+latency                            29,731           released latency
+pins                               released edge    the SoC's channels
+                                   and order
+=================================  ===============  ===================================
+
 Implementation limits
 ---------------------
 

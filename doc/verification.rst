@@ -1104,6 +1104,28 @@ the synthesis hints, which let each library clock gate stand for the enable of
 its flops. Both hold ``scan_en`` at 0, and the final proof reads the slow
 libraries of all three flavors.
 
+The compact derivative
+----------------------
+
+The compact derivative's design file names its own patched copies of the
+revision's units. ``make COMPACT=1 compact-rtl-same`` checks that the design
+file equals the revision's with the derivative's source folder in place of
+the revision's, and that every copy, bench included, equals the revision's
+byte for byte; a copy of ``remap_lane.v`` with one changed assignment must
+fail it. Its bench, coverage, mutants, engine proof, mutant comparison,
+FRAME_DONE clear-spacing assertion and counter proof are therefore the
+revision's, and they run in the revision's sign-off.
+
+The derivative's whole sign-off runs the bench, coverage and mutants again
+on its own copies (90%, 27 of 30, control 95%, 19 of 20, the revision's
+survivors), and ``make COMPACT=1 signoff`` runs every check that reads its
+netlists or layout: the four-state reset check, the SLVT share, the scan
+shift through every chain of the final netlist, the floorplan and scan check
+on the floorplan, placed and final DEFs, the window wires, both tall-frame
+runs, the gate check, the final netlist's equivalence with the hints, the
+reset-value runs on the final netlist, the hand-off check with the pin order
+check, and the timing excerpt.
+
 Readings of the documents
 -------------------------
 
@@ -1206,3 +1228,6 @@ What is not checked
   comparison, not on proofs.
 - Mutants that only force an engine enable high or drop a valid copy's reset
   change power, not outputs, and no test can show them.
+- The derivative's tall-frame runs repeat the revision's on equal copies. Its
+  reset-value runs on the RTL, seeded reset faults, engine proof and mutant
+  comparison are not run again on it.

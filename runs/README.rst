@@ -32,11 +32,17 @@ record                                   stage reached       WNS      TNS      h
 ``low_power_placement.rst``
 ``low_power_signoff.rst``
 ``release_1_3.rst``
+``compact_placement.rst``                global placement    +17.3    0        \-     0 tracks     \-   66% of a 33,068 um2 core
+``compact_routing.rst``                  final layout        +42.5    0        +5.2   0            0    68.07% of the core routed
+``compact_signoff.rst``                  whole sign-off      +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
+``release_1_4.rst``                      release             +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
 (releases 1.2 and 1.2.1) time it at 842 ps, and the rest at 941 ps. The
-last four rows are the clock-gated revision of the 1.0625 GHz grade. The WNS of synthesis is its own estimate of the layout. Hold is not timed
+four rows from ``low_power_trial_synthesis.rst`` are the clock-gated
+revision of the 1.0625 GHz grade, and the last four its compact derivative,
+whose routing row gives the flow's own timing of the final layout. The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built, and is at FF once it is. The figures of the
 whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
 leaves out the rule classes that stock blocks break too.

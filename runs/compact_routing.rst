@@ -25,7 +25,8 @@ Insertion is the mean and the largest, hold buffers those of the tree stage
 and of routing, setup at SS and hold at FF.
 
 The revision, in the released outline, had 49.3 ps of skew, 239.6 ps of mean
-insertion, 4,495 and 1,646 hold buffers and +2.6 ps of hold at sign-off.
+insertion, 4,528 hold buffers in its tree stage (4,495 of them in its main
+hold repair) and 1,646 in routing, and +2.6 ps of hold at sign-off.
 
 Where the revision's skew came from
 -----------------------------------
