@@ -60,6 +60,7 @@ equal to the RTL with the gates as enables; and both reset-value runs on the
 final netlist.
 
 CI of the same code, ``.ci/run`` on a clean clone with an empty home folder,
-passed its 30 steps in 1,538 s while the release sign-off ran beside it. Its
+passed its 30 steps in 1,538 s while the release sign-off ran beside it,
+and in 1,122 s on the idle machine, on the head that carries this record. Its
 steps of the derivative took 149 s, and dropping the revision's placement and
 early sign-off took about 170 s out.
