@@ -37,6 +37,23 @@ $(if $(wildcard $(DESIGN)),,$(error GRADE=$(GRADE) has no design file $(DESIGN))
 endif
 SHIFT_SDC := constraints/shift.sdc
 
+# Spare cells and ECO 2 of the compact derivative
+# COMPACT=1 SPARES=1 adds spare cells to the derivative's final layout in
+# build/compact_spares, and COMPACT=1 ECO=2 makes ECO 2 on that base in
+# build/compact_eco2. ECO 2 is not an ECO of the released grades, so ECO is
+# cleared for the rest of this file.
+SPARES ?=
+COMPACT_STAGE :=
+ifneq ($(COMPACT),)
+ifneq ($(ECO),)
+$(if $(filter 2,$(ECO)),,$(error the compact derivative takes ECO=2 alone))
+COMPACT_STAGE := eco2
+override ECO :=
+else ifneq ($(SPARES),)
+COMPACT_STAGE := spares
+endif
+endif
+
 # ECO
 # ECO=1 builds ECO 1 of the grade on that grade's released final database into
 # the folder eco1 of the grade's build folder, from its own design file, which
@@ -82,6 +99,18 @@ DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
 RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/$(VARIANT)/src/rtl
 SYNTH_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_BITS := 4
+ifneq ($(COMPACT_STAGE),)
+BUILD := build/compact_$(COMPACT_STAGE)
+SIGNOFF_CONFIG := signoff/callanderine_ltm_compact_$(COMPACT_STAGE).toml
+COMMITTED_VIEWS := eco/compact_$(COMPACT_STAGE)/views
+README_PICTURES := eco/compact_$(COMPACT_STAGE)
+endif
+ifeq ($(COMPACT_STAGE),eco2)
+VARIANT := compact_eco2
+DESIGN := eco/callanderine_ltm_compact_eco2.json
+DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
+RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/compact_eco2/src/rtl
+endif
 endif
 
 # Design description
@@ -340,5 +369,8 @@ ci:
 
 # Compact derivative checks
 -include compact/compact.mk
+
+# Spare cells and ECO 2 of the compact derivative
+-include eco/eco2.mk
 
 FORCE:

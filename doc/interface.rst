@@ -101,7 +101,7 @@ address        name              access  reset     contents
 =============  ================  ======  ========  ===========================================
 0x000          CTRL              RW      0x2       bit 0 ENABLE, bit 1 CURVE_UPDATE
 0x004          HEIGHT            RW      0x010     bits 11:0 frame height in lines
-0x008          STATUS            RW1C    0x0       sticky bits 7:0, read-only bits 9:8
+0x008          STATUS            RW1C    0x0       sticky bits 7:0 and 10, read-only bits 9:8
 0x00C          FRAME_COUNT       RO      0x0       bits 15:0 frames ended normally, modulo 65,536
 0x100-0x1FC    CURVE[c][s]       RW      none      curve ``c``, segment ``s`` at ``0x100 + 32c + 4s``:
                                                    bits 11:0 offset, bits 23:16 slope
@@ -124,6 +124,7 @@ bit   name             set when
 8     BUSY             (read only) a frame is in flight
 9     CURVES_INVALID   (read only) a curve write was refused since the last
                        CTRL write that set CURVE_UPDATE while idle
+10    FRAME_ERROR      a frame that ended normally had a stream error
 ====  ===============  =======================================================
 
 Writing 1 to a sticky bit clears it. If a bit is set in the same cycle as it
@@ -151,6 +152,39 @@ FRAME_COUNT counts modulo 65,536 and bits 31:16 read 0. A write to FRAME_COUNT
 is answered OKAY, whatever WSTRB holds, and changes nothing. Only ``rst_n``
 clears FRAME_DONE and FRAME_COUNT. A frame that ``rst_n`` cuts short neither
 sets FRAME_DONE nor counts.
+
+Frame errors
+~~~~~~~~~~~~
+
+FRAME_ERROR tells you, in the same read that shows FRAME_DONE, whether the
+frame that just ended had a stream error, so that you need not clear bits 0
+to 3 between frames. Release 1.5 adds it to the compact derivative with
+ECO 2. In every other layout bit 10 reads 0 and ignores writes.
+
+A frame sets FRAME_ERROR when it ends normally, at the edge at which it sets
+FRAME_DONE, if a cause of MISSING_PIXEL, TLAST_ERROR, TUSER_ERROR or
+EXTRA_PIXEL was sampled at any edge ``t`` with ``E0 <= t <= E_end - 1``. A TLAST
+with pixel (0, 0) at ``E0`` therefore counts, and so does a pixel at the last
+edges of the flush, although its EXTRA_PIXEL is set only after ``E_end``. Any
+read that samples STATUS at ``E_end`` or later sees FRAME_ERROR together with
+the frame's FRAME_DONE, on either phase of ``axil_clk``.
+
+These set nothing:
+
+- a frame that ``rst_n`` cuts short, since it never reaches ``E_end``
+- bits 0 to 3 that an earlier frame set and that were not cleared
+- a cause sampled before ``E0`` or at ``E_end`` or later
+- HEIGHT_ERROR, since no frame starts
+
+FRAME_ERROR is sticky. You clear it by writing 1 to bit 10 with WSTRB bit 1
+set, since the bit is in byte 1. A write with WSTRB bit 0 alone leaves it as
+it is. It follows the clear rule of FRAME_DONE: a clear judged at or before a
+frame's ``E_end`` never clears that frame's FRAME_ERROR, and one judged after
+``E_end`` does. If the bit is set in the same cycle as it is cleared, it stays
+set. Only ``rst_n`` clears it among the resets, as for FRAME_DONE.
+
+FRAME_DONE and FRAME_COUNT do not change: a frame with errors still sets
+FRAME_DONE and counts.
 
 Curve writes
 ~~~~~~~~~~~~
