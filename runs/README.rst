@@ -28,10 +28,10 @@ record                                   stage reached       WNS      TNS      h
 ``eco1_revision.rst``, 1.1875 GHz        whole sign-off      +34.0    0        +7.5   0            0    7,970.5 um2 cells, 56.5% of the core
 ``release_1_2_1.rst``, 1.0625 GHz ECO 1  release             +31.1    0        +4.7   0            0    7,339.0 um2 cells, 55.0% of the core
 ``release_1_2_1.rst``, 1.1875 GHz ECO 1  release             +34.0    0        +7.5   0            0    7,970.5 um2 cells, 56.5% of the core
-``low_power_trial_synthesis.rst``
-``low_power_placement.rst``
-``low_power_signoff.rst``
-``release_1_3.rst``
+``low_power_trial_synthesis.rst``        synthesis           \-       \-       \-     \-           \-   5,838.4 um2 cells, 36,592 cells
+``low_power_placement.rst``              global placement    +20.8    0        \-     0 tracks     \-   53% of the core
+``low_power_signoff.rst``                whole sign-off      +30.9    0        +2.6   0            0    7,593.5 um2 cells, 55.22% routed
+``release_1_3.rst``                      release             +30.9    0        +2.6   0            0    7,593.5 um2 cells, 55.22% routed
 ``compact_placement.rst``                global placement    +17.3    0        \-     0 tracks     \-   66% of a 33,068 um2 core
 ``compact_routing.rst``                  final layout        +42.5    0        +5.2   0            0    68.07% of the core routed
 ``compact_signoff.rst``                  whole sign-off      +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
@@ -41,7 +41,9 @@ record                                   stage reached       WNS      TNS      h
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
 (releases 1.2 and 1.2.1) time it at 842 ps, and the rest at 941 ps. The
 four rows from ``low_power_trial_synthesis.rst`` are the clock-gated
-revision of the 1.0625 GHz grade, and the last four its compact derivative,
+revision of the 1.0625 GHz grade. The revision's trial synthesis states no
+estimate of slack, and its routed utilization is the one that the compact
+derivative's sign-off record gives beside its own. The last four rows are the revision's compact derivative,
 whose routing row gives the flow's own timing of the final layout. The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built, and is at FF once it is. The figures of the
 whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
