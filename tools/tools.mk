@@ -51,3 +51,14 @@ cd $$(readlink -f $(EQUIV_WORK)); status=0; eqcheck --config job.yaml > eqcheck.
   grep -h 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
   test $$status -eq 0 || { echo "equiv: the checker ended with exit $$status, see $(EQUIV_WORK)/eqcheck.log"; exit 1; }
 endef
+
+# Map a small module onto the spare cell types alone, as
+# $(call map_spares,TOP,VERILOG,NETLIST,TYPES): every other cell of the slow
+# LVT libraries is left out.
+define map_spares
+gatesyn --top $(1) $(addprefix --lib ,$(CELL_LIBERTY)) \
+  $$(grep -h '^ *cell *(' $(CELL_LIBERTY) | sed 's/.*( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/' | sort -u | \
+    grep -vxF $(addprefix -e ,$(4)) | sed 's/^/--dont-use /') \
+  -o $(3) $(2) > $(3).log 2>&1 || { tail -n 5 $(3).log; exit 1; }
+@grep -h 'FLOW-040' $(3).log || true
+endef
