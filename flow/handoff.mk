@@ -8,7 +8,7 @@ HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO))$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER))$(if $(COMPACT), COMPACT=$(COMPACT)) handoff
+HANDOFF_TITLE := Written by make$(if $(GRADE), GRADE=$(GRADE))$(if $(ECO), ECO=$(ECO))$(if $(LOW_POWER), LOW_POWER=$(LOW_POWER))$(if $(COMPACT), COMPACT=$(COMPACT))$(if $(filter spares,$(COMPACT_STAGE)), SPARES=1)$(if $(filter eco2,$(COMPACT_STAGE)), ECO=2) handoff
 STA ?= sta
 
 # Every session reads the final database with at most four threads
@@ -37,7 +37,7 @@ $(HANDOFF_DIR)/place_slices.tcl: $(call stage_script,place_slices)
 	@mkdir -p $(@D)
 	cp $< $@
 
-ifeq ($(ECO),)
+ifeq ($(ECO)$(COMPACT_STAGE),)
 $(LAYOUT_DIR)/slice_sites.rpt: $(LAYOUT_DIR)/4_slices.odb ;
 endif
 

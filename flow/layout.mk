@@ -114,8 +114,9 @@ FINAL_GDS := $(LAYOUT_DIR)/8_final.gds
 
 final: $(LAYOUT_DIR)/8_final.odb
 
-# An ECO makes its final database from the released one instead
-ifeq ($(ECO),)
+# An ECO, and the compact derivative's base with spare cells, make their final
+# database from a released one instead
+ifeq ($(ECO)$(COMPACT_STAGE),)
 $(LAYOUT_DIR)/8_final.odb: $(LAYOUT_DIR)/7_route.odb $(FUNC_SDC) flow/final.tcl $(LAYOUT_LATE) $(call own_stage_scripts,final)
 	$(call layout_stage,final)
 endif
