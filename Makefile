@@ -332,7 +332,9 @@ signoff: $(FINAL_GDS) handoff
 # calls of that grade, then the ECO's bench on both grades and its counter
 # proof, then the clock-gated revision's bench, reset-value runs and
 # synthesis, then the compact derivative's RTL check, synthesis, placement,
-# early sign-off and floorplan and scan check. The revision's placement and
+# early sign-off and floorplan and scan check, then ECO 2's RTL list and bench.
+# The base with spare cells and ECO 2 start from a routed database, so their
+# layout stages run in their make signoff alone. The revision's placement and
 # early sign-off run in its make signoff alone, which keeps CI near 20 minutes.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
@@ -342,7 +344,7 @@ CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=11
 CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
   LOW_POWER=1:synth
 CI_COMPACT_STEPS := COMPACT=1:compact-rtl-same COMPACT=1:synth COMPACT=1:place COMPACT=1:early \
-  COMPACT=1:floorplan-check
+  COMPACT=1:floorplan-check COMPACT=1+ECO=2:design-files COMPACT=1+ECO=2:signoff-ci
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
