@@ -179,9 +179,12 @@ These set nothing:
 FRAME_ERROR is sticky. You clear it by writing 1 to bit 10 with WSTRB bit 1
 set, since the bit is in byte 1. A write with WSTRB bit 0 alone leaves it as
 it is. It follows the clear rule of FRAME_DONE: a clear judged at or before a
-frame's ``E_end`` never clears that frame's FRAME_ERROR, and one judged after
-``E_end`` does. If the bit is set in the same cycle as it is cleared, it stays
-set. Only ``rst_n`` clears it among the resets, as for FRAME_DONE.
+frame's ``E_end`` never clears the FRAME_ERROR that this frame sets, and one
+judged after ``E_end`` does. A frame that ends without a stream error sets
+nothing and holds off no clear, so a clear judged near its end clears a
+FRAME_ERROR left by an earlier frame. If the bit is set in the same cycle as
+it is cleared, it stays set. Only ``rst_n`` clears it among the resets, as for
+FRAME_DONE.
 
 FRAME_DONE and FRAME_COUNT do not change: a frame with errors still sets
 FRAME_DONE and counts.

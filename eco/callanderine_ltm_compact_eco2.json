@@ -77,8 +77,7 @@
       "+test=reset_axil",
       "+test=restart",
       "+test=axil",
-      "+test=frame_done",
-      "+test=frame_edges",
+      "+test=frame_done +then=frame_edges",
       "+test=frame_resets",
       "+test=frame_error"
     ]

@@ -120,7 +120,7 @@ diff -ru a/rtl/ctrl_regs.v b/rtl/ctrl_regs.v
  
 diff -ru a/rtl/frame_ctrl.v b/rtl/frame_ctrl.v
 --- a/rtl/frame_ctrl.v	2026-12-24 07:53:06.317054581 +0000
-+++ b/rtl/frame_ctrl.v	2026-12-24 07:53:14.256568974 +0000
++++ b/rtl/frame_ctrl.v	2026-12-24 08:44:57.470257178 +0000
 @@ -12,6 +12,7 @@
    input  wire [11:0] frame_height_setting,
    input  wire [5:0]  status_clear,
@@ -137,7 +137,7 @@ diff -ru a/rtl/frame_ctrl.v b/rtl/frame_ctrl.v
    output reg  [15:0] frame_count
  );
  
-@@ -159,4 +161,34 @@
+@@ -159,4 +161,39 @@
      end
    end
  
@@ -148,25 +148,30 @@ diff -ru a/rtl/frame_ctrl.v b/rtl/frame_ctrl.v
 +  // have not reached the set terms yet. No edge of the flush expects a pixel,
 +  // so a valid pixel there is taken from TVALID itself, from the pin for the
 +  // last edge and from a copy for the edge before. The clear follows the rule
-+  // of FRAME_DONE, with the same hold flops.
++  // of FRAME_DONE with the same hold flops, but only after a frame that set
++  // the bit, so that a clean frame holds off no clear of an earlier error.
 +  reg  frame_error_seen;
 +  reg  tvalid_q;
 +  reg  frame_error_clear_last;
++  reg  frame_error_last;
 +  wire stream_error      = |status_set[3:0];
 +  wire frame_error_cause = frame_error_seen | stream_error | tvalid_q | s_axis_tvalid;
-+  wire frame_error_wipe  = frame_error_clear & ~|frame_done_hold[1:0] &
-+                           ~(frame_done_hold[2] & frame_error_clear_last);
++  wire frame_error_hold  = frame_error_last & (|frame_done_hold[1:0] | (frame_done_hold[2] & frame_error_clear_last));
++  wire frame_error_wipe  = frame_error_clear & ~frame_error_hold;
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
 +      frame_error_seen       <= 1'b0;
 +      tvalid_q               <= 1'b0;
 +      frame_error_clear_last <= 1'b0;
++      frame_error_last       <= 1'b0;
 +      frame_error            <= 1'b0;
 +    end else begin
 +      frame_error_seen       <= ~frame_start & ~frame_first & (frame_error_seen | stream_error);
 +      tvalid_q               <= s_axis_tvalid;
 +      frame_error_clear_last <= frame_error_clear;
++      if (frame_ends)
++        frame_error_last     <= frame_error_cause;
 +      frame_error            <= (frame_error & ~frame_error_wipe) | (frame_ends & frame_error_cause);
 +    end
 +  end
