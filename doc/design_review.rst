@@ -250,3 +250,45 @@ revision's placement before its floorplan was written.
      - The engine's span from ``u_dly2`` to the level column's pin strip narrows only by the core's 19 um, not to the 56 um first stated, so an engine planned at 56 um would be about 12 um taller than needed.
      - The engine's register columns take 54.83 um from ``u_dly2``'s halo to the 12 um strip beside ``u_lvl_a``, and its region is 66.83 um wide to that memory's halo. The one-bit registers stand under other columns, so the tiles of 10.97 um hold every lane. The reserve of the height budget is 0.98 um under the halo of ``u_lvl_c``.
      - The floorplan document's budget; the bit-slice stage's log (``engine array 79.18 86.40 to 134.01 160.65 um, tiles 10.97 x 14.85 um, bands of 55 rows``) and the placement record.
+
+Spare cells and ECO 2
+---------------------
+
+The plan for the base with spare cells and for ECO 2 on it (release 1.5) was
+read against the derivative's final layout, its clock tree and chains, and
+ECO 1's record before the stage scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SP-1
+     - high
+     - The ECO is routed incrementally with M6 to M9 held. ECO 1 rerouted 634 nets where 343 had changed pins, because the router moves neighbouring nets and clock trunks even when they are fixed, and wires land on M6 and M7.
+     - Every unchanged net is held as special wiring in a scratch layout, only the changed nets are routed, on M2 to M5, and their wiring is spliced into the patched layout. A net that the ECO would tap and that has wiring on M6 or above is not tapped, because its new wiring would lose those shapes. Its driver is copied into the ECO's logic on spares.
+     - The ECO's ``[frozen]`` check with ``base_layers`` and M6 to M9 held and its ``nets_rerouted`` goal; ``make COMPACT=1 ECO=2 eco2-held-check`` with seven spoiled copies; the ECO's run record.
+   * - SP-2
+     - high
+     - With every spare flop on ``clk``, the FRAME_ERROR clear flop would take the AXI4-Lite inputs 940 ps after the ``axil_clk`` edge and capture them 941 ps later. Bit 10 is in byte 1, so its clear also needs WSTRB bit 1.
+     - Modules in the control region carry flops of both clocks on free-running leaves of each. The clear is registered on ``axil_clk`` from a write to STATUS with WSTRB bit 1 and data bit 10.
+     - The ECO's sign-off timing in both modes; the ``frame_error`` bench run with clears under WSTRB bit 1 alone and bit 0 alone.
+   * - SP-3
+     - medium
+     - FRAME_DONE is set one edge before ``E_end``, while status bits follow their causes by two edges, so causes at ``E_end - 2`` and ``E_end - 1`` reach no register by ``E_end``, and a TLAST with pixel (0, 0) at ``E0`` fell outside the frame.
+     - Causes count from ``E0`` to ``E_end - 1``. A valid pixel at the last two edges is a cause by itself and goes into FRAME_ERROR's set directly, from a copy of TVALID and from the pin.
+     - The ``frame_error`` bench run: causes at ``E0`` and at each of ``E_end - 3`` to ``E_end - 1`` on both phases of ``axil_clk``, with reads at ``E_end`` and ``E_end + 1``.
+   * - SP-4
+     - medium
+     - A spare flop stitched by location can become a chain's first flop with D tied low, whose !D*SE arc made the revision's shift model 7.0 ps pessimistic, beyond the 5 ps hand-off tolerance.
+     - A spare flop goes in after a flop whose chain goes on, so it is never a chain's first or last flop.
+     - The base's hand-off check at 5 ps on both sides; its scan shift run through every chain of its final netlist; the spare report, which names the flop before each spare.
+   * - SP-5
+     - low
+     - The ``[frozen]`` placement check sees only moved and removed cells, so a resized released cell (a ``scan_en`` buffer upsized for the spare flops' SE loads) would pass unseen.
+     - No released cell moves, is resized or changes master, the stage stops if one does, and the hold repair of the new hops runs with every released cell and every other net dont_touch, so it can only add buffers.
+     - The base's ``[frozen]`` figures against its goals of 0 cells moved and 0 resized; the base's electrical check.

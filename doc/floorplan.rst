@@ -653,3 +653,97 @@ ps with 25.1 ps, and the SRAM clock pins lie within 10.5 ps of one another.
 The tree stage adds 3,763 hold buffers and routing 1,539 (revision 4,528 and
 1,646). In the final layout 1,088 of the 1,102 gates stand inside the box of
 their bank (``make COMPACT=1 low-power-gates``).
+
+Spare cells of the compact derivative
+-------------------------------------
+
+The base of release 1.5 (``make COMPACT=1 SPARES=1``) puts spare modules into
+the derivative's final layout of release 1.4, so that later fixes cost metal
+masks only. The stage (``eco/spares.tcl``) starts from the derivative's final
+database, whose final DEF stays byte for byte, and moves, resizes or
+re-masters no released cell. Only fill gives up sites.
+
+Module
+~~~~~~
+
+A module holds what the likely ECOs of this block need: status and control
+terms, a read data bit and a hold fix. Every type is one that the flow
+already uses, at the LVT flavor.
+
+=======================  =====  ===========================================================
+cell                     count  use
+=======================  =====  ===========================================================
+``SDFHx1_ASAP7_75t_L``   2      ``clk`` flops; in the control region 2 more on ``axil_clk``
+``NAND2x1_ASAP7_75t_L``  3      logic
+``NOR2x1_ASAP7_75t_L``   3      logic
+``AOI22x1_ASAP7_75t_L``  1      multiplexers, read data terms
+``OAI22x1_ASAP7_75t_L``  1      multiplexers, read data terms
+``XOR2x1_ASAP7_75t_L``   1      comparators, counters
+``XNOR2x1_ASAP7_75t_L``  1      comparators, counters
+``BUFx2_ASAP7_75t_L``    2      hold delay, drive
+``INVx2_ASAP7_75t_L``    1      drive
+``INVx1_ASAP7_75t_L``    3      polarity, inverter pairs for delay
+``TIELOx1_ASAP7_75t_L``  1      ties every input of the module low
+=======================  =====  ===========================================================
+
+No output is connected, so a spare draws only leakage. Every input, the
+flops' D included, is tied low. The repair of the stage then gave each tied
+input a tie cell of its own (1,103 more ``TIELOx1``), because one tie cell
+held too many pins and too much wire. A spare flop's SE is on ``scan_en``,
+its SI and QN in a chain, and its clock on a free-running leaf, so that scan
+tests it and an ECO that uses it needs no clock or chain wiring.
+
+Grid
+~~~~
+
+``eco/spare_sites.py`` takes a point every 20 um both ways over the core,
+starting 10 um in from its corner, and one more halfway between each pair of
+points along the top row, under the north pins where the register file,
+STATUS and frame control lie. A point with no free row within 2.5 um stands
+on a macro or its halo and is dropped. The script removes the fill from the
+final DEF, and places each module's cells, largest first, on the free run of
+sites nearest its point, up to 5 um away. Modules from y = 166.6 um, north of
+the engine array, belong to the control region and carry the ``axil_clk``
+flops.
+
+==========================================  ==========================================
+figure                                      value
+==========================================  ==========================================
+modules                                     55: 32 in the core, 23 in the control
+                                            region
+cells placed by the site list               1,086, 140.8 um2
+cells left out                              5, all of module 14 at (111.1, 71.4) in
+                                            the engine array, whose gaps are short
+                                            (2 flops, 1 OAI22, 2 NOR2)
+``axil_clk`` flops dropped                  33, more than 30 um from a free-running
+                                            ``axil_clk`` leaf (section Clock leaves)
+spare cells kept                            1,053 with 121 flops (108 on ``clk``,
+                                            13 on ``axil_clk``)
+largest distance from a cell to its         8.3 um
+module point
+largest distance from a logic cell to the   17.95 um
+nearest module
+==========================================  ==========================================
+
+The figures are those of ``make COMPACT=1 SPARES=1 final`` for release 1.5
+(``spare_sites.rpt`` and ``spare_cells.rpt`` in the layout folder; the
+latter, with every spare's place, leaf and chain, is part of the hand-off).
+
+Clock leaves and chains
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop takes the nearest leaf of its clock whose path to the port
+passes no clock gate. The clock-gated netlist has 61 such leaves of ``clk``
+and 3 of ``axil_clk``, the latter around the slave and the register file. A
+module farther than 30 um from an ``axil_clk`` leaf keeps its ``clk`` flops
+alone, since a longer clock wire would add skew to that leaf for no use. The
+farthest ``clk`` flop is 45.7 um from its leaf's driver.
+
+Each spare flop joins the chain of its own clock after the nearest flop whose
+chain goes on, so it is never a chain's first flop and no chain port moves.
+It takes the net that fed the next flop's SI, and the next SI moves to the
+spare's QN, so the buffers of the hop stay where they were and no functional
+net gains or loses a pin. The longest chain grows from 298 to 311 flops
+(limit 500). The stage then repairs hold on the new hops with buffers alone,
+every released cell and every other net being dont_touch (84 buffers), and
+routes the nets whose pins changed.

@@ -606,6 +606,90 @@ pins                               released edge    the SoC's channels
                                    and order
 =================================  ===============  ===================================
 
+Spare cells and ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds two layouts beside the compact derivative, each with a
+sign-off configuration of its own and the derivative's limits. The base
+(``callanderine_ltm_compact_spares``, ``make COMPACT=1 SPARES=1``) is the
+derivative's final layout of release 1.4 with spare modules in the sites that
+fill held. ECO 2 (``callanderine_ltm_compact_eco2``, ``make COMPACT=1 ECO=2``)
+adds STATUS bit 10 FRAME_ERROR (interface description, section Frame errors)
+to the base as a change of the M1 to M5 masks and their vias alone. The
+floorplan document gives the spare plan.
+
+The base keeps every released cell where it is, at its size and master, and
+M8 and M9 as they are. Only fill makes room for the spares. Connections of
+released cells change only where a spare flop joins a chain (the SI pin of
+the flop after it) or a free-running clock leaf, and the repair of the new
+chain hops adds buffers.
+
+FRAME_ERROR lives in ``frame_ctrl`` beside FRAME_DONE. ``frame_error_seen``
+gathers the set terms of bits 0 to 3 from the third edge of the frame on,
+since the set terms of the first two edges come from causes of the frame
+before. At the edge at which BUSY falls (``E_end - 1``) the set term carries
+the cause of ``E_end - 3``, and the causes of ``E_end - 2`` and ``E_end - 1``
+are not yet in any register. No edge of the flush expects a pixel, so a valid
+pixel there is a cause by itself, and the set takes TVALID from a copy
+(``tvalid_q``) for ``E_end - 2`` and from the pin for ``E_end - 1``. The clear
+is registered in ``ctrl_regs`` on ``axil_clk`` from a write to STATUS with
+WSTRB bit 1 and data bit 10, and ``frame_ctrl`` holds it off with FRAME_DONE's
+hold flops and a clear-last flop of its own, under the rule of section ECO 1.
+The hold applies only after a frame that set the bit, which
+``frame_error_last`` records at each frame's end, so a clean frame never
+holds off the clear of an earlier frame's error. The RTL change is
+``eco/eco2_rtl.patch`` on the derivative's copies, so the ECO's RTL is the
+revision's with that patch. It adds six registers: ``frame_error``,
+``frame_error_seen``, ``tvalid_q``, ``frame_error_clear_last`` and
+``frame_error_last`` on ``clk`` and ``frame_error_clear_q`` on ``axil_clk``.
+
+The ECO is made on the base's final database. Synthesis of the ECO's RTL with
+the released settings gives the reference netlist. ``eco/eco2_cones.py``
+copies the fan-in of the five new registers from it, and takes a net of the
+base in place of a copied one where the base has one of the same function:
+found by random simulation of both netlists, as an AND tree of the same
+literals, or as the D net of a register that the ECO leaves alone. Read data
+bit 10 is edited in front of its D pin, where FRAME_ERROR is ANDed with the
+read select of STATUS, which two AND trees of the base cover. A net that the
+logic would tap and that has wiring on M6 or above is not tapped, because its
+new wiring would run on M2 to M5 alone. Its driver is copied into the logic
+instead. Synthesis maps the logic onto the spare types alone, and
+``eco/eco2_assign.py`` gives each register and gate the nearest free spare.
+Changed nets are routed on M2 to M5 with every other net held as special
+wiring, and the result is spliced into the patched layout. A second round
+puts spare buffers in front of every new D pin left with less than 10 ps of
+hold slack at FF.
+
+The trial mapping of ``make COMPACT=1 ECO=2 final`` on the base of release
+1.5 gave these counts, from which the targets follow.
+
+==================================  ==========================================
+item                                count
+==================================  ==========================================
+new registers                       6 (5 on ``clk``, 1 on ``axil_clk``)
+gates copied from the reference     22, and 8 base drivers of nets wired above
+                                    M5
+base nets taken in the logic        25 by function, 4 D nets of kept
+                                    registers, 1 through the derivative's
+                                    synthesized netlist, 2 AND trees for the
+                                    14 literals of the read select
+spare gates of the mapping          58 (22 NAND2, 21 NOR2, 12 INV, 1 AOI22,
+                                    1 OAI22, 1 BUF)
+spare buffers for hold              1, in front of ``frame_error_clear_last``
+nets whose pins change              173: 117 routed, 56 tie nets that lose
+                                    their only load and are removed
+==================================  ==========================================
+
+================  ======  =================================================
+figure            target  derivation
+================  ======  =================================================
+cells added       0       every cell of the ECO is a spare of the base
+cells removed     0       as above, and an unused tie output stays as it is
+cells resized     0       as above
+cells moved       0       as above
+nets rerouted     173     the nets whose pins the trial mapping changes
+================  ======  =================================================
+
 Implementation limits
 ---------------------
 

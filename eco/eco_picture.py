@@ -12,6 +12,7 @@ BACKGROUND = (255, 255, 255)
 RELEASED = (205, 205, 205)
 MACRO = (160, 160, 160)
 ADDED = (214, 39, 40)
+SPARE = (255, 160, 40)
 REROUTED = (31, 119, 180)
 INK = (32, 32, 32)
 
@@ -107,6 +108,7 @@ def main():
     parser.add_argument("--released", required=True, help="released final DEF")
     parser.add_argument("--def", dest="def_file", required=True, help="the ECO's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for the cell sizes")
+    parser.add_argument("--used", help="file of the spare cells that the ECO uses, one a line, drawn as its cells")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
 
@@ -117,7 +119,11 @@ def main():
         sys.exit(f"eco picture: FAIL the ECO's die {eco_die} is not the released {die}")
 
     # Sort the cells and nets
-    added = [name for name in cells if name not in released_cells and not cells[name][0].startswith("FILLER")]
+    used = set(open(args.used).read().split()) if args.used else set()
+    spares = [name for name in cells if name.startswith("spare_") and name not in used
+              and not cells[name][0].startswith("TIE")]
+    added = [name for name in cells if name not in released_cells and not cells[name][0].startswith("FILLER")
+             and not name.startswith("spare_")] + sorted(used)
     rerouted = [name for name in nets if nets[name] != released_nets.get(name)]
     missing = [cells[name][0] for name in cells if cells[name][0] not in sizes]
     if missing:
@@ -126,12 +132,16 @@ def main():
     # Draw the released cells, then the rerouted wires, then the new cells
     canvas = Canvas(die)
     for name, (master, x, y, orient) in cells.items():
-        if master.startswith("FILLER") or name in added:
+        if master.startswith("FILLER") or name in added or name in used or name.startswith("spare_"):
             continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         canvas.box(x, y, x + width, y + height, MACRO if master.startswith("fakeram") else RELEASED)
+    for name in spares:
+        master, x, y, orient = cells[name]
+        width, height = sizes[master]
+        canvas.box(x, y, x + width, y + height, SPARE, grow=1)
     for name in rerouted:
         for a, b in wire_segments(nets[name], units):
             canvas.line(a, b, REROUTED)
@@ -144,8 +154,9 @@ def main():
     canvas.box(die[0], die[1], die[0], die[3], INK)
     canvas.box(die[2], die[1], die[2], die[3], INK)
     canvas.write(args.out)
-    print(f"eco picture: {len(added)} added cells in red and {len(rerouted)} rerouted nets in blue over "
-          f"{len(released_cells)} released instances, {canvas.width} x {canvas.height} pixels in {args.out}")
+    print(f"eco picture: {len(added)} added or used cells in red, {len(spares)} other spare cells in orange and "
+          f"{len(rerouted)} rerouted nets in blue over {len(released_cells)} released instances, "
+          f"{canvas.width} x {canvas.height} pixels in {args.out}")
 
 
 if __name__ == "__main__":

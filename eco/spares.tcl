@@ -339,7 +339,8 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-puts "spares: [llength $added] cells added, [expr {[llength $added] - [llength $spare_cells]}] of them repair buffers"
+set buffers [llength [lsearch -all -not -glob [lmap inst $added {$inst getName}] spare_*]]
+puts "spares: [llength $added] cells added besides tie cells, $buffers of them repair buffers"
 
 # Unroute the nets whose pins changed
 set rerouted [dict create]

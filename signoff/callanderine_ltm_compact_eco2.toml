@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 119
+max = 173
 
 # Supply feed points
 # The SoC joins the M9 straps through bumps 50 um apart on each rail, the two
