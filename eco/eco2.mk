@@ -153,6 +153,7 @@ eco2-round:
 
 $(LAYOUT_DIR)/8_final.odb: $(ECO2_WORK)/edits.tcl $(LAYOUT_DIR)/released.stamp $(ECO2_SCRIPTS) $(FUNC_SDC) $(LAYOUT_LATE)
 	@echo "layout: eco2, first round"
+	@rm -f $(ECO2_WORK)/edits_hold.tcl $(ECO2_WORK)/edits_final.tcl
 	@$(MAKE) --no-print-directory eco2-round ECO2_EDITS=$(ECO2_WORK)/edits.tcl
 	@cp $(ECO2_WORK)/hold_short.txt $(ECO2_WORK)/hold_short_first.txt
 	@if [ -s $(ECO2_WORK)/hold_short.txt ]; then \
@@ -165,6 +166,7 @@ $(LAYOUT_DIR)/8_final.odb: $(ECO2_WORK)/edits.tcl $(LAYOUT_DIR)/released.stamp $
 	@if [ -s $(ECO2_WORK)/hold_short.txt ]; then \
 	  echo "layout: eco2 leaves D pins short of the $(ECO2_HOLD_MARGIN_PS) ps hold margin:"; cat $(ECO2_WORK)/hold_short.txt; \
 	fi
+	@cp $$(ls $(ECO2_WORK)/edits_hold.tcl 2> /dev/null || echo $(ECO2_WORK)/edits.tcl) $(ECO2_WORK)/edits_final.tcl
 endif
 
 # Held layers of the ECO
@@ -186,4 +188,18 @@ spares-signoff:
 
 SIGNOFF_STEPS := checks floorplan-check-final window-wires tall-frames handoff-check timing-excerpt low-power-gates \
   low-power-equiv-final low-power-reset-netlist eco2-held-check spares-signoff
+endif
+
+# Pictures over the layout each one starts from
+# The base's shows its spare modules over the derivative, and the ECO's the
+# spares it uses and the nets it routes over the base.
+ifneq ($(COMPACT_STAGE),)
+.PHONY: eco-picture
+eco-picture: $(README_PICTURES)/eco_cells.png
+
+$(README_PICTURES)/eco_cells.png: $(FINAL_DEF) eco/eco_picture.py
+	@mkdir -p $(@D)
+	$(if $(filter eco2,$(COMPACT_STAGE)),sed -n 's/^eco2_\(gate\|flop\) \([^ ]*\) .*/\2/p' $(ECO2_WORK)/edits_final.tcl | sort -u > $(ECO2_WORK)/used.txt)
+	python3 eco/eco_picture.py --released $(COMPACT_STAGE_START)/8_final.def --def $(FINAL_DEF) \
+	  --lef $(filter-out %tech_1x_201209.lef,$(PLATFORM_LEFS)) $(if $(filter eco2,$(COMPACT_STAGE)),--used $(ECO2_WORK)/used.txt) --out $@
 endif

@@ -1,4 +1,4 @@
-ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames with stream errors, and a new run frame_error
+ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames with stream errors, runs a new run frame_error, and with +then=NAME runs a second test after both resets in the same simulation
 
 --- a/tb/callanderine_ltm_tb.sv
 +++ b/tb/callanderine_ltm_tb.sv
@@ -14,16 +14,38 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
  
    // Test cases
    localparam int CASE_WORKLOAD_A = 0;
-@@ -159,7 +160,7 @@
+@@ -46,12 +47,19 @@
+   int reads_checked = 0;
+   int writes_checked = 0;
+   string test_name = "workload";
++  string then_name = "";
++  int run_from = 0;
++
++  // Print the counts of the current run
++  function automatic void report_run();
++    $display("run %s: %0d output pixels, %0d writes and %0d reads checked, %0d errors, %0d edges",
++             test_name, pixels_checked, writes_checked, reads_checked, error_count, edge_count - run_from);
++  endfunction
+ 
+   // Print the verdict and stop
+   // A failing run also ends through $fatal, so the exit code tells as well.
+   function automatic void end_run();
+-    $display("run %s: %0d output pixels, %0d writes and %0d reads checked, %0d errors, %0d edges",
+-             test_name, pixels_checked, writes_checked, reads_checked, error_count, edge_count);
++    report_run();
+     if (error_count == 0) begin
+       $display("BENCH PASS");
+       $finish;
+@@ -159,7 +167,7 @@
    // A plan drives the lines of one case from its TUSER edge, up to its stop
    // edge. An override replaces what is driven at one edge, to inject a fault.
    // Stray input fills the edges of its window that no plan drives.
 -  localparam int PLAN_SLOTS = 16;
-+  localparam int PLAN_SLOTS = 20;
++  localparam int PLAN_SLOTS = 32;
    int plan_count = 0;
    int plan_start [PLAN_SLOTS];
    int plan_stop [PLAN_SLOTS];
-@@ -246,6 +247,9 @@
+@@ -246,6 +254,9 @@
    logic [11:0] height = 12'd16;
    logic [6:0] sticky = '0;
    bit frame_done = 1'b0;
@@ -33,7 +55,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
    logic [15:0] frames_ended = '0;
    bit curves_invalid = 1'b0;
    logic [19:0] curve_table [64];
-@@ -272,13 +276,27 @@
+@@ -272,13 +283,27 @@
    // Bits of STATUS and FRAME_COUNT that a read sampling at edge t must match
    // At R + 2 a read may see the core registers before or after their clear,
    // so only the bits that rst_n keeps are judged. At R + 1 a frame ending
@@ -63,7 +85,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
    function automatic logic [31:0] count_care(int t);
      if (t == core_reset_edge + 2 || (t == core_reset_edge + 1 && frame_ends_at(t))) return 32'hffff_0000;
      return '1;
-@@ -299,7 +317,8 @@
+@@ -299,7 +324,8 @@
      end else if (address[11:2] == ADDR_HEIGHT[11:2]) begin
        value.data = {20'b0, height};
      end else if (address[11:2] == ADDR_STATUS[11:2]) begin
@@ -73,28 +95,15 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
        value.care = status_care(t);
      end else if (address[11:2] == ADDR_FRAME_COUNT[11:2]) begin
        value.data = {16'b0, frames_ended + 16'(ending)};
-@@ -314,7 +333,7 @@
-     return value;
-   endfunction
- 
--  function automatic logic [1:0] judge_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int busy);
-+  function automatic logic [1:0] judge_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, int busy, int t);
-     int index;
-     if (address[11:2] == ADDR_CTRL[11:2]) begin
-       if (strobe[0]) begin
-@@ -334,6 +353,11 @@
+@@ -334,6 +360,7 @@
      if (address[11:2] == ADDR_STATUS[11:2]) begin
        if (strobe[0]) sticky = sticky & ~data[6:0];
        if (strobe[0] && data[7]) frame_done = 1'b0;
-+      if (strobe[1] && data[10]) begin
-+        if (frame_error && flight >= 0 && !frame_faulted && t >= frame_end[flight] - 1 && t <= frame_end[flight])
-+          fail($sformatf("bench: FRAME_ERROR clear at edge %0d races the end of a frame that sets nothing", t));
-+        frame_error = 1'b0;
-+      end
++      if (strobe[1] && data[10]) frame_error = 1'b0;
        return OKAY;
      end
      if (address[11:2] == ADDR_FRAME_COUNT[11:2]) return OKAY;
-@@ -395,7 +419,8 @@
+@@ -395,7 +422,8 @@
        fail($sformatf("bench: frame at edge %0d runs against its plan", t));
      if (int'(height) != plan_lines[plan]) fail($sformatf("bench: frame at edge %0d has HEIGHT %0d", t, height));
      taken[f % 2][0] = data;
@@ -104,7 +113,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      frame_count = frame_count + 1;
      flight = f;
      mode_text = frame_curves[f] ? "on the curves" : "in bypass";
-@@ -417,6 +442,7 @@
+@@ -417,6 +445,7 @@
      data = s_axis_tdata[11:0];
      if (t >= 2 && !core_reset_history[t % 4] && core_reset_history[(t - 1) % 4]) core_reset_edge = t;
      if (t < 3) return;
@@ -112,7 +121,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
  
      // Clear the core while its synchronized reset acts
      if (core_reset_acts(t)) begin
-@@ -426,13 +452,16 @@
+@@ -426,13 +455,16 @@
        flight = -1;
        sticky[5:0] = '0;
        frame_done = 1'b0;
@@ -123,14 +132,14 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      end
  
 -    // End a frame, which sets FRAME_DONE after any clear judged at this edge
-+    // End a frame, which sets FRAME_DONE and FRAME_ERROR after any clear judged at this edge
++    // End a frame after any clear judged at this edge, setting FRAME_DONE, and FRAME_ERROR after a stream error
      if (flight >= 0 && t == frame_end[flight]) begin
        frame_done = 1'b1;
 +      if (frame_faulted) frame_error = 1'b1;
        frames_ended = frames_ended + 1;
        note($sformatf("frame %0d ends, %0d ended since the core reset", flight, frames_ended));
        flight = -1;
-@@ -446,15 +475,15 @@
+@@ -446,15 +478,15 @@
          y = offset / LINE_CYCLES;
          if (valid) begin
            taken[flight % 2][y * WIDTH + x] = data;
@@ -151,16 +160,16 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
        end
      end else if (valid && user) begin
        start_frame(t, data, last);
-@@ -780,7 +809,7 @@
-       slave_read_mixed = aw_hs || w_hs || write_was_open;
-     end
-     if (slave_write_open && slave_aw && slave_w && !slave_judged) begin
--      slave_write_resp = judge_write(slave_write_address, slave_write_data, slave_write_strobe, busy);
-+      slave_write_resp = judge_write(slave_write_address, slave_write_data, slave_write_strobe, busy, t);
-       slave_judged = 1'b1;
-       slave_judge_edge = t;
-       slave_b_pending = 1'b1;
-@@ -1196,36 +1225,36 @@
+@@ -795,7 +827,7 @@
+   always @(negedge clk) begin
+     int t;
+     t = edge_count + 1;
+-    if (t > watchdog_edges) fail_now("watchdog, the run did not finish");
++    if (t > run_from + watchdog_edges) fail_now("watchdog, the run did not finish");
+     drive_stream(t);
+     check_stream(t);
+     if (t % 2 == 1) begin
+@@ -1196,36 +1228,36 @@
      add_override(pixel_edge(start, 100, 3) + 1, 1'b0, 1'b1, 16'h0fff, 1'b0, 1'b0);
      add_override(pixel_edge(start, 7, 5) + 1, 1'b0, 1'b1, 16'h0000, 1'b0, 1'b1);
      wait_edge(pixel_edge(start, 0, 7));
@@ -205,7 +214,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
  
      // TUSER pixel in the flush, which must not start a frame
      start = start + frame_length(16);
-@@ -1233,12 +1262,12 @@
+@@ -1233,12 +1265,12 @@
      plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
      add_override(fault, 1'b0, 1'b1, 16'h0123, 1'b1, 1'b0);
      wait_edge(fault + 200);
@@ -221,7 +230,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      reg_expect(ADDR_FRAME_COUNT, 6);
    endtask
  
-@@ -1359,7 +1388,7 @@
+@@ -1359,7 +1391,7 @@
      wait_edge(start + frame_length(16));
      plan_frame(start + frame_length(16) + 40, CASE_WORKLOAD_B, 16, MODE_BYPASS);
      wait_edge(start + frame_length(16) + 3000);
@@ -230,7 +239,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      reg_expect(ADDR_FRAME_COUNT, 1);
      wait_output(start + frame_length(16) + 40, 16);
    endtask
-@@ -1904,7 +1933,7 @@
+@@ -1904,7 +1936,7 @@
      plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
      cut_at_end(start, 2, 8, ADDR_STATUS, 1, BUSY | EXTRA_PIXEL, '1, 1'b0, 1, start);
      cut_at_end(start, 3, 1, ADDR_STATUS, 3, 0, '1, 1'b0, 1, start);
@@ -239,7 +248,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      cut_at_end(start, 3, 8, ADDR_STATUS, 2, CURVE_REFUSED | CURVES_INVALID, STATUS_KEPT, 1'b1, -1, start);
      expect_status(CURVE_REFUSED | CURVES_INVALID);
      reg_expect(ADDR_FRAME_COUNT, 0);
-@@ -1943,7 +1972,7 @@
+@@ -1943,7 +1975,7 @@
    endtask
  
    // STATUS with every bit set, and the bits that only axil_rst_n clears
@@ -248,7 +257,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
    localparam logic [31:0] STATUS_AXIL = CURVE_REFUSED | CURVES_INVALID;
  
    // Read CTRL, HEIGHT, STATUS and FRAME_COUNT
-@@ -2019,7 +2048,7 @@
+@@ -2019,7 +2051,7 @@
      add_override(pixel_edge(start, 100, 3), 1'b1, 1'b0, '0, 1'b0, 1'b1);
      add_override(pixel_edge(start, 37, 4), 1'b1, 1'b0, '0, 1'b1, 1'b0);
      wait_idle(start, 16);
@@ -257,7 +266,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
      reg_expect(ADDR_FRAME_COUNT, 2);
  
      // Drop a TUSER at HEIGHT 20
-@@ -2115,13 +2144,15 @@
+@@ -2115,13 +2147,15 @@
      plan_frame(start, CASE_WORKLOAD_A, 1, MODE_DROP);
      wait_edge(start + LINE_CYCLES + 8);
  
@@ -275,7 +284,7 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
  
      // Frame 1 on the curves misses four pixels, with an extra pixel, TLAST at pixel 200 and TUSER at pixel (37, 9)
      reg_write(ADDR_CTRL, 32'h1);
-@@ -2172,11 +2203,11 @@
+@@ -2172,11 +2206,11 @@
  
      // Frame 1 ends bit exact, and frame 2 follows at the minimum blanking on the reset values
      reg_write(ADDR_STATUS, 32'hff);
@@ -289,14 +298,26 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
  
      // Frame 3 runs on the kept curves, since the reset cleared CURVES_INVALID
      reg_write(ADDR_CTRL, 32'h1);
-@@ -2184,7 +2215,204 @@
+@@ -2184,21 +2218,254 @@
      plan_frame(start, CASE_WORKLOAD_A, 16, MODE_CURVES);
      wait_output(start, 16);
      wait_idle(start, 16);
 -    expect_registers(32'h1, 32'h10, FRAME_DONE, 4);
 +    expect_registers(32'h1, 32'h10, FRAME_DONE | FRAME_ERROR, 4);
-+  endtask
-+
+   endtask
+ 
+-  // Main sequence
+-  initial begin
+-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+-    if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 8;
+-    for (int i = 0; i < 64; i++) begin
+-      curve_table[i] = '0;
+-      curve_known[i] = 1'b0;
+-    end
+-    foreach (case_loaded[i]) case_loaded[i] = 1'b0;
+-    $display("callanderine_ltm_tb: run %s", test_name);
+-    wait_edge(24);
+-    case (test_name)
 +  // One frame on the phase of start, with an extra pixel ahead edges before
 +  // its end and STATUS sampled at the first edge from the end that a read
 +  // can sample. STATUS is cleared after it, and the next frame may start 100
@@ -318,13 +339,45 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
 +    next_start = finish + 100;
 +  endtask
 +
++  // A frame with an extra pixel ahead edges before its end, then a clean frame
++  // whose end races a FRAME_ERROR clear judged offset edges from it. The clean
++  // frame starts 100 or 101 edges after the first one ends, so that the clear
++  // falls on an axil_clk edge. A STATUS read is taken with the clear and the
++  // next one as soon as the slave is free again (six edges later), and both
++  // must find FRAME_ERROR cleared and the clean frame's FRAME_DONE set.
++  task automatic clear_after_clean(int start, int ahead, int offset, output int next_start);
++    int finish;
++    int clear;
++    finish = start + frame_length(16);
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_BYPASS);
++    add_override(finish - ahead, 1'b0, 1'b1, 16'h05a5, 1'b0, 1'b0);
++    start = (finish + 100 + offset) % 2 == 1 ? finish + 100 : finish + 101;
++    finish = start + frame_length(16);
++    clear = finish + offset;
++    plan_frame(start, CASE_WORKLOAD_A, 16, MODE_BYPASS);
++
++    // Keep only the FRAME_ERROR of the first frame
++    wait_edge(start + 3000);
++    expect_status(BUSY | FRAME_DONE | FRAME_ERROR | EXTRA_PIXEL);
++    reg_write(ADDR_STATUS, 32'hff);
++    expect_status(BUSY | FRAME_ERROR);
++
++    // Clear it at the clean frame's end
++    write_read_at(clear, ADDR_STATUS, FRAME_ERROR, ADDR_STATUS, FRAME_DONE);
++    read_at(clear + 6, ADDR_STATUS, FRAME_DONE);
++    note($sformatf("FRAME_ERROR from an extra pixel at E_end - %0d, cleared at E_end %s %0d of the next, clean frame (E_end %0d %s)",
++                   ahead, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, finish,
++                   finish % 2 == 1 ? "on an axil_clk edge" : "between axil_clk edges"));
++    next_start = finish + 100;
++  endtask
++
 +  // Run frame_error
 +  task automatic run_frame_error();
 +    int start;
 +    int finish;
 +    int from;
 +    int to;
-+    watchdog_edges = 800000;
++    watchdog_edges = 1250000;
 +    load_case(CASE_WORKLOAD_A);
 +    reg_write(ADDR_HEIGHT, 16);
 +
@@ -492,14 +545,89 @@ ECO 2: the bench expects STATUS.FRAME_ERROR where the existing runs end frames w
 +    expect_status(FRAME_DONE);
 +    reg_expect(ADDR_FRAME_COUNT, 1);
 +    note("frame cut by rst_n set nothing, and the next one ended clean");
-   endtask
- 
-   // Main sequence
-@@ -2213,6 +2441,7 @@
++
++    // Clean frames after an error, with clears judged from E_end - 2 to E_end + 2
++    // An even offset puts the clean frame's end on an axil_clk edge, and an
++    // odd one between edges. The extra pixels of the frames before fall at the
++    // last three edges of the flush, deeper in the flush and between two
++    // pixels of line 6.
++    start = finish + 100;
++    clear_after_clean(start, 3, -2, start);
++    clear_after_clean(start, 1001, -1, start);
++    clear_after_clean(start, 2, 0, start);
++    clear_after_clean(start, 40001, 1, start);
++    clear_after_clean(start, 1, 2, start);
++    reg_expect(ADDR_FRAME_COUNT, 11);
++  endtask
++
++  // Run one test by name
++  task automatic run_test(string name);
++    case (name)
+       "workload": run_workload();
+       "cases": run_cases();
+       "curves": run_curves();
+@@ -2213,9 +2480,63 @@
        "frame_resets": run_frame_resets();
        "reset_core_values": run_reset_core_values();
        "reset_axil_values": run_reset_axil_values();
+-      default: fail($sformatf("unknown run %s", test_name));
 +      "frame_error": run_frame_error();
-       default: fail($sformatf("unknown run %s", test_name));
++      default: fail($sformatf("unknown run %s", name));
      endcase
++  endtask
++
++  // Reset both domains after a run, as at the start of a run
++  // The plans of the run stop at the reset and are dropped once it has acted,
++  // so the next run starts with empty plan tables. Its watchdog counts from
++  // the edge at which it starts.
++  task automatic restart_run();
++    int from;
++    int to;
++    from = odd_from(edge_count + 8);
++    to = from + RESET_EDGES;
++    for (int p = 0; p < plan_count; p++) begin
++      if (plan_stop[p] > from) plan_stop[p] = from;
++    end
++    if (stray_to > from) stray_to = from;
++    override_count = 0;
++    reset_core(from, to);
++    reset_axil(from, to);
++    wait_edge(to + 7);
++    plan_count = 0;
++    run_from = edge_count;
++    pixels_checked = 0;
++    writes_checked = 0;
++    reads_checked = 0;
++    note($sformatf("rst_n and axil_rst_n low for edges %0d to %0d", from, to - 1));
++  endtask
++
++  // Main sequence
++  // With +then=NAME a run that passed is followed, after both resets, by run
++  // NAME in the same simulation, and the verdict covers both.
++  initial begin
++    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
++    if (!$value$plusargs("then=%s", then_name)) then_name = "";
++    if (!$value$plusargs("max_errors=%d", error_limit)) error_limit = 8;
++    for (int i = 0; i < 64; i++) begin
++      curve_table[i] = '0;
++      curve_known[i] = 1'b0;
++    end
++    foreach (case_loaded[i]) case_loaded[i] = 1'b0;
++    $display("callanderine_ltm_tb: run %s%s", test_name, then_name == "" ? "" : {", then ", then_name});
++    wait_edge(24);
++    run_test(test_name);
      wait_edge(edge_count + 16);
++
++    // Chain the second run
++    if (then_name != "") begin
++      if (error_count > 0) end_run();
++      report_run();
++      restart_run();
++      test_name = {then_name, " after ", test_name};
++      $display("callanderine_ltm_tb: run %s", then_name);
++      run_test(then_name);
++      wait_edge(edge_count + 16);
++    end
+     end_run();
+   end
+ 

@@ -56,6 +56,21 @@ callanderine_ltm_compact,setup_slack_ns,0.051769
 callanderine_ltm_compact,synth_cells,36592
 callanderine_ltm_compact,timed_endpoints,41214
 callanderine_ltm_compact,wire_length_um,370895
+callanderine_ltm_compact_spares,bench_cycles_per_kpixel,2000
+callanderine_ltm_compact_spares,bench_latency_cycles,29731
+callanderine_ltm_compact_spares,cell_area_um2,7752.67
+callanderine_ltm_compact_spares,cell_power_mw,15.5148
+callanderine_ltm_compact_spares,core_area_um2,33068
+callanderine_ltm_compact_spares,die_area_um2,33952.1
+callanderine_ltm_compact_spares,excepted_endpoints,0
+callanderine_ltm_compact_spares,exceptions,2
+callanderine_ltm_compact_spares,hold_slack_ns,0.004774
+callanderine_ltm_compact_spares,period_ns,0.941
+callanderine_ltm_compact_spares,power_mw,56.5357
+callanderine_ltm_compact_spares,setup_slack_ns,0.051794
+callanderine_ltm_compact_spares,synth_cells,36592
+callanderine_ltm_compact_spares,timed_endpoints,41456
+callanderine_ltm_compact_spares,wire_length_um,373580
 callanderine_ltm_eco1,bench_cycles_per_kpixel,2000
 callanderine_ltm_eco1,bench_latency_cycles,29731
 callanderine_ltm_eco1,cell_area_um2,7338.96
