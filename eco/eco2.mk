@@ -52,7 +52,7 @@ $(SPARE_LIST): $(LAYOUT_DIR)/released.stamp eco/spare_sites.py
 	python3 eco/spare_sites.py --def $(SPARES_RELEASED)/8_final.def --lef $(filter-out %tech_1x_201209.lef,$(PLATFORM_LEFS)) \
 	  --control-y $(SPARE_CONTROL_Y) --tcl $@ --report $(LAYOUT_DIR)/spare_sites.rpt
 
-$(LAYOUT_DIR)/8_final.odb: $(SPARE_LIST) $(LAYOUT_DIR)/released.stamp eco/spares.tcl eco/port_reference.tcl $(FUNC_SDC) $(LAYOUT_LATE)
+$(LAYOUT_DIR)/8_final.odb: $(SPARE_LIST) $(LAYOUT_DIR)/released.stamp eco/spares.tcl eco/layout_procs.tcl $(FUNC_SDC) $(LAYOUT_LATE)
 	@echo "layout: spares"
 	start=$$SECONDS; env $(LAYOUT_ENV) RELEASED_ODB=$(SPARES_RELEASED)/8_final.odb SPARE_LIST=$(SPARE_LIST) \
 	  $(ROUTER) eco/spares.tcl 2>&1 | tee $(LAYOUT_DIR)/spares.log; \
@@ -106,7 +106,7 @@ ECO2_WORK := $(LAYOUT_DIR)/eco2
 SPARE_TYPES := INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
   AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
 ECO2_HOLD_MARGIN_PS := 10
-ECO2_SCRIPTS := eco/eco2.tcl eco/eco2_final.tcl eco/held_route.py eco/held_route.tcl eco/port_reference.tcl
+ECO2_SCRIPTS := eco/eco2.tcl eco/eco2_final.tcl eco/held_route.py eco/held_route.tcl eco/layout_procs.tcl
 
 .PHONY: eco2-logic
 eco2-logic: $(ECO2_WORK)/edits.tcl

@@ -3,7 +3,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/reports.tcl
-source eco/port_reference.tcl
+source eco/layout_procs.tcl
 read_def $::env(ECO2_DEF)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -20,29 +20,10 @@ check_placement -verbose
 check_constraints
 puts "eco2 final: [check_wiring] wiring faults"
 
-# Write the final database and the netlist without physical-only cells
+# Write the final database and the netlist, and time them
 write_db $layout_dir/8_final.odb
-set physical {}
-foreach master [$block getMasters] {
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-    lappend physical [$master getName]
-  }
-}
-write_verilog -remove_cells $physical $layout_dir/8_final.v
-
-# Time the extracted layout at both corners
-# The thinnest hold is given with the flow's port reference and then with
-# the sign-off's, which refers the scan port budget to the register nearest
-# the mean arrival at FF alone.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_corner_slack "eco2" $reports/eco2_worst_paths.rpt
-report_clock_arrivals $reports/eco2_clock_tree.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set flow_hold [worst_slack -min -scene ff]
-set reference [sign_off_port_reference clk ff]
-set_input_delay 0 -min -clock clk -reference_pin $reference [get_ports scan_in*]
-puts [format "eco2 final: thinnest hold at FF %.1f ps with the flow's port reference, %.1f ps with the sign-off's" \
-  $flow_hold [worst_slack -min -scene ff]]
+write_final_netlist $block $layout_dir/8_final.v
+report_final_timing eco2 $reports
 
 # Time every path through the ECO's cells
 set eco_pins [get_pins -of_objects [get_cells spare_*] -filter "direction == input"]

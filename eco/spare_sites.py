@@ -4,8 +4,12 @@
 import argparse
 import math
 import re
+import os
 import sys
 from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_picture import read_sizes  # noqa: E402
 
 FILL = re.compile(r"^(FILLER|FILLERxp5|DECAP)")
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
@@ -29,19 +33,6 @@ MIX = [
     ("tie", "TIELOx1_ASAP7_75t_L", 1),
 ]
 CONTROL_MIX = [("flop_axil", "SDFHx1_ASAP7_75t_L", 2)]
-
-
-def read_sizes(lef_files):
-    sizes = {}
-    for path in lef_files:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def read_def(path):

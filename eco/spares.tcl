@@ -3,7 +3,7 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/reports.tcl
-source eco/port_reference.tcl
+source eco/layout_procs.tcl
 read_db $::env(RELEASED_ODB)
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -411,26 +411,8 @@ foreach entry $spare_cells {
 close $report
 puts "spares: [llength $spare_cells] spare cells in [dict size $modules] modules, [llength $spare_flops] of them flops"
 
-# Write the base's final layout as the released final stage does
+# Write the base's final layout and time it
 write_db $layout_dir/8_final.odb
 write_def $layout_dir/8_final.def
-set physical {}
-foreach master [$block getMasters] {
-  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
-    lappend physical [$master getName]
-  }
-}
-write_verilog -remove_cells $physical $layout_dir/8_final.v
-
-# Time the extracted layout at both corners
-# The thinnest hold is given with the sign-off's port reference and then
-# with the flow's own, which the constraints give when read again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_corner_slack "spares" $reports/spares_worst_paths.rpt
-report_clock_arrivals $reports/spares_clock_tree.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set sign_off_hold [worst_slack -min -scene ff]
-read_constraints $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-puts [format "spares: thinnest hold at FF %.1f ps with the sign-off's port reference, %.1f ps with the flow's" \
-  $sign_off_hold [worst_slack -min -scene ff]]
+write_final_netlist $block $layout_dir/8_final.v
+report_final_timing spares $reports
