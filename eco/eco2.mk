@@ -97,9 +97,10 @@ endif
 # The base's final database is built first by a make call of its own. The
 # ECO's logic is taken from the reference netlist, mapped onto the spare
 # types and assigned to spares, and the stage edits the base, routes the
-# changed nets with every other net held and times the result. A second
-# round puts spare buffers in front of the D pins that the first round left
-# short of the hold margin.
+# changed nets with every other net held and times the result. A round
+# that leaves routing violations avoids the spares next to them in the
+# next, and one that leaves D pins short of the hold margin puts spare buffers
+# in front of them in the next.
 ifeq ($(COMPACT_STAGE),eco2)
 ECO2_BASE := build/compact_spares/layout
 ECO2_WORK := $(LAYOUT_DIR)/eco2
@@ -144,29 +145,37 @@ eco2-round:
 	python3 eco/held_route.py splice --patched $(ECO2_WORK)/patched.def --routed $(ECO2_WORK)/routed.def \
 	  --nets $(ECO2_WORK)/changed_nets.txt --out $(FINAL_DEF)
 	python3 eco/held_route.py check --ref $(ECO2_BASE)/8_final.def --final $(FINAL_DEF) \
-	  --nets $(ECO2_WORK)/changed_nets.txt --removed $(ECO2_WORK)/removed_nets.txt > $(ECO2_WORK)/check.log || \
+	  --nets $(ECO2_WORK)/changed_nets.txt --unloaded $(ECO2_WORK)/unloaded_nets.txt > $(ECO2_WORK)/check.log || \
 	  { tail -n 20 $(ECO2_WORK)/check.log; exit 1; }
 	@grep -v 'nets with other wiring\|have the same wiring' $(ECO2_WORK)/check.log
 	env $(LAYOUT_ENV) ECO2_DEF=$(FINAL_DEF) ECO2_HOLD_MARGIN_PS=$(ECO2_HOLD_MARGIN_PS) ECO2_SHORT=$(ECO2_WORK)/hold_short.txt \
 	  $(ROUTER) eco/eco2_final.tcl > $(ECO2_WORK)/final.log 2>&1 || { tail -n 5 $(ECO2_WORK)/final.log; exit 1; }
 	@grep '^eco2' $(ECO2_WORK)/final.log
 
-$(LAYOUT_DIR)/8_final.odb: $(ECO2_WORK)/edits.tcl $(LAYOUT_DIR)/released.stamp $(ECO2_SCRIPTS) $(FUNC_SDC) $(LAYOUT_LATE)
-	@echo "layout: eco2, first round"
-	@rm -f $(ECO2_WORK)/edits_hold.tcl $(ECO2_WORK)/edits_final.tcl
-	@$(MAKE) --no-print-directory eco2-round ECO2_EDITS=$(ECO2_WORK)/edits.tcl
-	@cp $(ECO2_WORK)/hold_short.txt $(ECO2_WORK)/hold_short_first.txt
-	@if [ -s $(ECO2_WORK)/hold_short.txt ]; then \
-	  echo "layout: eco2, second round with spare buffers in front of $$(wc -l < $(ECO2_WORK)/hold_short.txt) D pins"; \
+$(LAYOUT_DIR)/8_final.odb: $(ECO2_WORK)/edits.tcl $(LAYOUT_DIR)/released.stamp $(ECO2_SCRIPTS) eco/eco2_avoid.py \
+  $(FUNC_SDC) $(LAYOUT_LATE)
+	@rm -f $(ECO2_WORK)/edits_*.tcl $(ECO2_WORK)/avoid.txt $(ECO2_WORK)/hold.txt
+	@touch $(ECO2_WORK)/avoid.txt $(ECO2_WORK)/hold.txt
+	@cp $< $(ECO2_WORK)/edits_1.tcl
+	@for round in 1 2 3 4; do \
+	  edits=$(ECO2_WORK)/edits_$$round.tcl; \
+	  echo "layout: eco2, round $$round"; \
+	  if ! $(MAKE) --no-print-directory eco2-round ECO2_EDITS=$$edits; then \
+	    grep -q '^held_route: .* [1-9][0-9]* violations' $(ECO2_WORK)/route.log || exit 1; \
+	    python3 eco/eco2_avoid.py --report $(ECO2_WORK)/routed.drc.rpt --edits $$edits \
+	      --spares $(ECO2_BASE)/spare_cells.rpt --avoid $(ECO2_WORK)/avoid.txt || exit 1; \
+	  elif [ -s $(ECO2_WORK)/hold_short.txt ]; then \
+	    echo "layout: eco2, spare buffers in front of $$(wc -l < $(ECO2_WORK)/hold_short.txt) more D pins"; \
+	    cat $(ECO2_WORK)/hold_short.txt >> $(ECO2_WORK)/hold.txt; \
+	  else \
+	    cp $$edits $(ECO2_WORK)/edits_final.tcl; echo "layout: eco2 done in round $$round"; exit 0; \
+	  fi; \
 	  python3 eco/eco2_assign.py --mapped $(ECO2_WORK)/mapped.v --map $(ECO2_WORK)/logic.json \
-	    --spares $(ECO2_BASE)/spare_cells.rpt --def $(ECO2_BASE)/8_final.def --hold $(ECO2_WORK)/hold_short.txt \
-	    --tcl $(ECO2_WORK)/edits_hold.tcl --report $(ECO2_WORK)/assign_hold.rpt && \
-	  $(MAKE) --no-print-directory eco2-round ECO2_EDITS=$(ECO2_WORK)/edits_hold.tcl; \
-	fi
-	@if [ -s $(ECO2_WORK)/hold_short.txt ]; then \
-	  echo "layout: eco2 leaves D pins short of the $(ECO2_HOLD_MARGIN_PS) ps hold margin:"; cat $(ECO2_WORK)/hold_short.txt; \
-	fi
-	@cp $$(ls $(ECO2_WORK)/edits_hold.tcl 2> /dev/null || echo $(ECO2_WORK)/edits.tcl) $(ECO2_WORK)/edits_final.tcl
+	    --spares $(ECO2_BASE)/spare_cells.rpt --def $(ECO2_BASE)/8_final.def --hold $(ECO2_WORK)/hold.txt \
+	    --avoid $(ECO2_WORK)/avoid.txt --tcl $(ECO2_WORK)/edits_$$((round + 1)).tcl \
+	    --report $(ECO2_WORK)/assign_$$((round + 1)).rpt || exit 1; \
+	done; \
+	echo "layout: eco2 still short after four rounds"; exit 1
 endif
 
 # Held layers of the ECO
@@ -177,10 +186,10 @@ ifeq ($(COMPACT_STAGE),eco2)
 .PHONY: eco2-held-check spares-signoff
 eco2-held-check: $(FINAL_DEF) eco/held_route.py tests/checks/held_route_bad_inputs.py
 	python3 eco/held_route.py check --ref $(ECO2_BASE)/8_final.def --final $(FINAL_DEF) \
-	  --nets $(ECO2_WORK)/changed_nets.txt --removed $(ECO2_WORK)/removed_nets.txt | \
+	  --nets $(ECO2_WORK)/changed_nets.txt --unloaded $(ECO2_WORK)/unloaded_nets.txt | \
 	  grep -v 'nets with other wiring\|have the same wiring'
 	python3 tests/checks/held_route_bad_inputs.py --ref $(ECO2_BASE)/8_final.def --final $(FINAL_DEF) \
-	  --nets $(ECO2_WORK)/changed_nets.txt --removed $(ECO2_WORK)/removed_nets.txt --work $(ECO2_WORK)/bad_inputs
+	  --nets $(ECO2_WORK)/changed_nets.txt --unloaded $(ECO2_WORK)/unloaded_nets.txt --work $(ECO2_WORK)/bad_inputs
 
 # The base's own sign-off
 spares-signoff:
@@ -188,6 +197,11 @@ spares-signoff:
 
 SIGNOFF_STEPS := checks floorplan-check-final window-wires tall-frames handoff-check timing-excerpt low-power-gates \
   low-power-equiv-final low-power-reset-netlist eco2-held-check spares-signoff
+
+# The reset-value runs on the final netlist take the ECO's bench, and its
+# frame_error run as well
+RESET_BENCH := $(ECO2_SRC)/tb/callanderine_ltm_tb.sv
+RESET_RUNS += frame_error
 endif
 
 # Pictures over the layout each one starts from

@@ -113,25 +113,26 @@ if {[llength [$block getInsts]] != $cells_before} {
   error "eco2: the edits changed the number of cells"
 }
 
-# Leave no net without a driver or without loads
+# Leave no net without a driver
 # A spare input had a tie cell of its own, so a tie net that lost its load
-# goes away and its cell keeps driving nothing, as a spare gate's output
-# does in the base.
+# keeps only its tie cell, with no wiring, as an unused output would.
 set freed 0
-set removed [open $out_dir/removed_nets.txt w]
+set unloaded [open $out_dir/unloaded_nets.txt w]
 dict for {name net} $changed {
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 0 &&
       [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    [lindex $iterms 0] disconnect
-    odb::dbNet_destroy $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
     dict unset changed $name
-    puts $removed $name
+    puts $unloaded $name
     incr freed
   }
 }
-close $removed
-puts "eco2: $freed tie cells left driving nothing"
+close $unloaded
+puts "eco2: $freed tie cells left driving no load"
 dict for {name net} $changed {
   set drivers 0
   set loads 0

@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--spares", required=True, help="spare cell report of the base")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the base")
     parser.add_argument("--hold", help="spare flops and the number of spare buffers to put in front of each D pin")
+    parser.add_argument("--avoid", help="spares that an earlier round could not route to, one a line")
     parser.add_argument("--tcl", required=True, help="edit list to write")
     parser.add_argument("--report", required=True, help="report of the spares used and the connections")
     args = parser.parse_args()
@@ -95,6 +96,9 @@ def main():
     plan = json.load(open(args.map))
     spares = read_spares(args.spares)
     places = read_places(args.def_file)
+    if args.avoid:
+        avoided = set(open(args.avoid).read().split())
+        spares = [spare for spare in spares if spare["name"] not in avoided]
 
     # Net specs of the mapped module's nets
     spec_of = dict(plan["inputs"])

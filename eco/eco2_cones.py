@@ -84,6 +84,7 @@ class Simulation:
         self.mask = (1 << self.WIDTH) - 1
         self.values = {}
         self.conjunctions = {}
+        self.supports = {}
 
     def leaf(self, key):
         return random.Random(f"{self.seed}:{key}").getrandbits(self.WIDTH)
@@ -156,6 +157,34 @@ class Simulation:
         self.conjunctions[net] = found
         return found
 
+    # Leaves that a net depends on, registers, macros and ports by name
+    def support(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if current not in self.drivers:
+                self.supports[current] = frozenset([f"port:{current}"])
+                stack.pop()
+                continue
+            instance, pin = self.drivers[current]
+            master, pins = self.instances[instance]
+            if eco1_cones.SEQUENTIAL.match(master) or master.startswith("fakeram") or \
+                    self.function(master, pin) is None:
+                self.supports[current] = frozenset([f"kept:{instance.split('$')[0]}:{pin}"])
+                stack.pop()
+                continue
+            inputs = [n for p, n in pins.items() if p not in self.outputs[master]]
+            pending = [n for n in inputs if n not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            self.supports[current] = frozenset().union(*(self.supports[n] for n in inputs))
+            stack.pop()
+        return self.supports[net]
+
     # Look through buffers and inverter pairs
     def through(self, net):
         for _ in range(16):
@@ -222,6 +251,13 @@ class Cones(eco1_cones.Plan):
         for net in sorted(self.synth_signatures.drivers):
             self.by_structure.setdefault(self.synth_signatures.of(net), net)
 
+    # Take a base net for a reference net only where both depend on the same
+    # leaves, since random values seldom reach a rare term (the end of a
+    # frame, say) that makes two nets differ
+    def same_support(self, net, spec):
+        instance, pin = spec[len("pin:"):].rsplit("/", 1)
+        return self.base_simulation.support(self.rel[instance][1][pin]) == self.ref_simulation.support(net)
+
     # D nets of the registers that the ECO leaves alone
     # Such a register has the same next state in both netlists, so its D net
     # in the reference is its D net in the base.
@@ -243,14 +279,20 @@ class Cones(eco1_cones.Plan):
     def cover(self, literals):
         mask = self.base_simulation.mask
         wanted = {}
+        supports = {}
         for spec, inverted in literals:
             instance, pin = spec[len("pin:"):].rsplit("/", 1)
-            value = self.base_simulation.value(self.rel[instance][1][pin])
+            net = self.rel[instance][1][pin]
+            value = self.base_simulation.value(net)
             wanted[~value & mask if inverted else value] = (spec, inverted)
+            supports[~value & mask if inverted else value] = self.base_simulation.support(net)
         left = set(wanted)
         terms = []
         for tree, spec in sorted(self.by_literals.items(), key=lambda item: (-len(item[0]), item[1])):
-            if len(tree & left) > 1 and tree <= set(wanted):
+            instance, pin = spec[len("pin:"):].rsplit("/", 1)
+            tree_support = self.base_simulation.support(self.rel[instance][1][pin])
+            if len(tree & left) > 1 and tree <= set(wanted) and \
+                    tree_support == frozenset().union(*(supports[value] for value in tree)):
                 terms.append(spec)
                 left -= tree
         for value in sorted(left, key=lambda v: wanted[v]):
@@ -271,24 +313,26 @@ class Cones(eco1_cones.Plan):
             if not eco1_cones.SEQUENTIAL.match(master) and not master.startswith("fakeram"):
                 value = self.ref_simulation.value(net)
                 if self.ref_simulation.balanced(value):
-                    if value in self.by_value:
+                    if value in self.by_value and self.same_support(net, self.by_value[value][0]):
                         self.functional += 1
                         self.mapped[net] = self.by_value[value][0]
                         return self.mapped[net]
                     complement = ~value & self.ref_simulation.mask
-                    if complement in self.by_value:
+                    if complement in self.by_value and self.same_support(net, self.by_value[complement][0]):
                         self.functional += 1
                         self.mapped[net] = self.gate(f"not_{len(self.cells)}", "INVx1_ASAP7_75t_L",
                                                      A=self.by_value[complement][0])
                         return self.mapped[net]
                 name = self.by_structure.get(self.ref_signatures.of(net))
-                if name in self.base_simulation.drivers and self.base_simulation.value(name) == value:
+                if name in self.base_simulation.drivers and self.base_simulation.value(name) == value and \
+                        self.base_simulation.support(name) == self.ref_simulation.support(net):
                     instance, pin = self.base_simulation.drivers[name]
                     self.named += 1
+                    print(f"eco2_cones: reference net {net} taken as base net {name} through the synthesized netlist")
                     self.mapped[net] = f"pin:{instance}/{pin}"
                     return self.mapped[net]
                 literals = self.ref_simulation.conjunction(net)
-                if literals in self.by_literals:
+                if literals in self.by_literals and self.same_support(net, self.by_literals[literals]):
                     self.functional += 1
                     self.mapped[net] = self.by_literals[literals]
                     return self.mapped[net]

@@ -493,6 +493,7 @@ def check(args):
     final = Design(args.final, tech)
     changed = set(read_names(args.nets))
     removed = set(read_names(args.removed)) if args.removed else set()
+    unloaded = set(read_names(args.unloaded)) if args.unloaded else set()
     faults = []
 
     # Everything outside the nets, power and special nets among it, stays the same
@@ -546,6 +547,12 @@ def check(args):
                 faults.append("changed net %s has %d wires or vias on %s or above" % (name, len(new_upper), UPPER_LAYER))
             if not new.wiring:
                 faults.append("changed net %s has no wiring in %s" % (name, args.final))
+        if name in unloaded:
+            if new.wiring:
+                faults.append("unloaded net %s still has wiring in %s" % (name, args.final))
+            if old_upper:
+                faults.append("unloaded net %s had wiring on %s or above" % (name, UPPER_LAYER))
+            continue
         if same_text:
             continue
         if old.wiring != new.wiring or sorted(old.shapes()) != sorted(new.shapes()):
@@ -592,6 +599,7 @@ def main():
     three.add_argument("--final", required=True)
     three.add_argument("--nets", required=True)
     three.add_argument("--removed", help="file of nets that the ECO removes, one a line")
+    three.add_argument("--unloaded", help="file of nets that lose their loads and their wiring, one a line")
     args = parser.parse_args()
     try:
         return {"scratch": scratch, "splice": splice, "check": check}[args.command](args)

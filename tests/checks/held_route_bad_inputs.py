@@ -94,6 +94,7 @@ def main():
     parser.add_argument("--final", required=True, help="final DEF that passes the check")
     parser.add_argument("--nets", required=True, help="its changed nets")
     parser.add_argument("--removed", help="nets that the ECO removes")
+    parser.add_argument("--unloaded", help="nets that lose their loads and their wiring")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tech-lef")
     args = parser.parse_args()
@@ -117,6 +118,8 @@ def main():
         command += ["check", "--ref", args.ref, "--final", path, "--nets", args.nets]
         if args.removed:
             command += ["--removed", args.removed]
+        if args.unloaded:
+            command += ["--unloaded", args.unloaded]
         run = subprocess.run(command, capture_output=True, text=True)
         os.remove(path)
         should_pass = case == "good"
