@@ -1126,6 +1126,86 @@ runs, the gate check, the final netlist's equivalence with the hints, the
 reset-value runs on the final netlist, the hand-off check with the pin order
 check, and the timing excerpt.
 
+The base with spare cells and ECO 2
+-----------------------------------
+
+The base's RTL is the derivative's, and its spares are inert in function:
+every input is tied low and no output is connected, and a spare flop's
+output reaches only the next flop's SI. Its whole sign-off proves its final
+netlist equal to the derivative's synthesized netlist and to the RTL with
+``scan_en`` at 0, and runs the bench, coverage and mutants on the RTL.
+``make COMPACT=1 SPARES=1 signoff`` runs the same project checks as the
+derivative's on the base's netlists and layout, the scan shift through every
+chain of the final netlist (spare flops included) among them.
+
+ECO 2's bench is the derivative's with ``eco/eco2_bench.patch``. The patch
+adds bit 10 to the expectations of the ``errors``, ``reset_axil`` and
+``frame_resets`` runs and of the reset-value runs, where the interface
+description sets it, and adds the run ``frame_error``. The sign-off takes at
+most twelve runs, so the ECO's design file runs ``frame_edges`` after
+``frame_done`` in one simulation (``+test=frame_done +then=frame_edges``):
+both resets are driven again between the two, and the run passes only if
+both do. ``make COMPACT=1 ECO=2 bench`` runs the twelve entries, and CI runs
+them through the sign-off's bench check.
+
+The ``frame_error`` run sends frames of 16 lines and checks STATUS as the
+interface description gives it, with reads sampled at ``E_end`` and
+``E_end + 1`` and at the edge of each clear:
+
+=====  ==================================================  =========================================
+case   stimulus                                            expected
+=====  ==================================================  =========================================
+1      extra pixel at ``E_end - 3``, end on an             FRAME_DONE, FRAME_ERROR, EXTRA_PIXEL at
+       ``axil_clk`` edge                                   ``E_end``
+2      extra pixel at ``E_end - 2``, end on an edge        FRAME_DONE and FRAME_ERROR at ``E_end``,
+                                                           EXTRA_PIXEL not yet
+3      TUSER with HEIGHT 8                                 HEIGHT_ERROR alone, no FRAME_ERROR
+4      extra pixel at ``E_end - 1``, next frame at the     FRAME_DONE and FRAME_ERROR at ``E_end``
+       least blanking
+5      clean frame with bits 0 to 4 left set, bit 10       FRAME_ERROR stays clear
+       cleared with WSTRB bit 1 alone
+6      TLAST with pixel (0, 0), clear judged at            FRAME_ERROR kept
+       ``E_end``
+7      TUSER at pixel (37, 9), clear at ``E_end + 2``      FRAME_ERROR removed by the clear
+8      missing pixel, clear at ``E_end - 2``               FRAME_ERROR kept
+9      write of all ones with WSTRB bit 0 alone            FRAME_ERROR alone remains
+10     ``axil_rst_n`` in a clean frame with a clear open   FRAME_ERROR kept
+11     extra pixels at ``E_end - 3`` and ``E_end - 1``,    FRAME_ERROR at ``E_end + 1``
+       end between edges
+12     TLAST at pixel 200 of line 6, clear at              FRAME_ERROR removed by the clear
+       ``E_end + 1``
+13     extra pixel at ``E_end - 2``, end between edges     FRAME_ERROR at ``E_end + 1``
+14     clean frame after a clear in flight                 no FRAME_ERROR
+15     TLAST at ``E0``, clear at ``E_end - 1``             FRAME_ERROR kept
+16     ``rst_n`` cuts a frame with a TUSER error           nothing set, FRAME_COUNT counts only the
+                                                           next frame
+17-21  erroneous frame, then a clean one with a clear      FRAME_ERROR of the first frame cleared at
+       judged at each of ``E_end - 2`` to ``E_end + 2``,   once, read with the clear and at the next
+       on both phases                                      read
+=====  ==================================================  =========================================
+
+Every access in the first cycle after each reset is checked as in the
+reset-value runs. Copies of the ECO's RTL with one term broken (no
+valid-pixel term for the last edge, none for the edge before, no set term
+for ``E_end - 3``, no gathered flag, bits left set counted, every frame end
+setting the bit, a clear at ``E_end`` wiping it, no hold, the first clear
+edge held three edges, causes of ``E0 + 1`` kept, ``rst_n`` or
+``axil_rst_n`` not clearing as stated, WSTRB bit 0 clearing, the hold after
+a clean frame) each fail the run. Two breaks cannot be seen at the pins and
+pass: keeping the set terms of ``E0`` (those of ``E0 + 1`` are dropped
+anyway) and counting HEIGHT_ERROR's set term, which fires only while idle.
+
+ECO 2's whole sign-off runs the bench, coverage and mutants on the ECO's own
+RTL, proves the final netlist equal to the resynthesized ECO RTL and to the
+patched RTL, and judges the ``[frozen]`` layers and goals. ``make COMPACT=1
+ECO=2 signoff`` adds the project checks on its netlists and layout and the
+held-layer check (``eco2-held-check``): only the changed nets may differ from
+the base, none may reach M6, and no shape on M6 or above may move. Seven
+spoiled copies of the final layout (a held net's M4 or M7 segment moved, a
+changed net given an M6 segment or a V5 via, wiring in a net's header, a
+changed net left unrouted, a held net reconnected, a power stripe moved)
+must each fail it.
+
 Readings of the documents
 -------------------------
 

@@ -36,12 +36,14 @@ record                                   stage reached       WNS      TNS      h
 ``compact_routing.rst``                  final layout        +42.5    0        +5.2   0            0    68.07% of the core routed
 ``compact_signoff.rst``                  whole sign-off      +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
 ``release_1_4.rst``                      release             +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
+``compact_spares.rst``                   whole sign-off      +51.8    0        +4.8   0            0    7,752.7 um2 cells, 69.43%
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
 (releases 1.2 and 1.2.1) time it at 842 ps, and the rest at 941 ps. The
 four rows from ``low_power_trial_synthesis.rst`` are the clock-gated
-revision of the 1.0625 GHz grade. The revision's trial synthesis states no
+revision of the 1.0625 GHz grade, and the last row the compact derivative's
+base with spare cells. The revision's trial synthesis states no
 estimate of slack, and its routed utilization is the one that the compact
 derivative's sign-off record gives beside its own. The last four rows are the revision's compact derivative,
 whose routing row gives the flow's own timing of the final layout. The WNS of synthesis is its own estimate of the layout. Hold is not timed
