@@ -667,27 +667,30 @@ The trial mapping of ``make COMPACT=1 ECO=2 final`` on the base of release
 item                                count
 ==================================  ==========================================
 new registers                       6 (5 on ``clk``, 1 on ``axil_clk``)
-gates copied from the reference     22, and 8 base drivers of nets wired above
+gates copied from the reference     23, and 8 base drivers of nets wired above
                                     M5
-base nets taken in the logic        25 by function, 4 D nets of kept
+base nets taken in the logic        24 by function, 4 D nets of kept
                                     registers, 1 through the derivative's
                                     synthesized netlist, 2 AND trees for the
                                     14 literals of the read select
-spare gates of the mapping          58 (22 NAND2, 21 NOR2, 12 INV, 1 AOI22,
+spare gates of the mapping          59 (26 NAND2, 17 NOR2, 12 INV, 2 AOI22,
                                     1 OAI22, 1 BUF)
-spare buffers for hold              1, in front of ``frame_error_clear_last``
-nets whose pins change              173: 117 routed, 56 tie nets that lose
-                                    their only load and are removed
+spare buffers for hold              none needed
+nets whose pins change              171: 119 routed, 52 tie nets that lose
+                                    their only load and keep no wiring
 ==================================  ==========================================
+
+An earlier trial, before base nets were held to the same leaves as the
+reference nets they replace, changed 173 nets. The target keeps that bound.
 
 ================  ======  =================================================
 figure            target  derivation
 ================  ======  =================================================
 cells added       0       every cell of the ECO is a spare of the base
-cells removed     0       as above, and an unused tie output stays as it is
+cells removed     0       as above, and a tie cell that loses its load stays
 cells resized     0       as above
 cells moved       0       as above
-nets rerouted     173     the nets whose pins the trial mapping changes
+nets rerouted     173     the nets whose pins the first trial mapping changed
 ================  ======  =================================================
 
 Implementation limits
