@@ -238,6 +238,15 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.stamp $(LIBERTY)
 # Layout stages
 -include flow/layout.mk
 -include flow/handoff.mk
+
+# The 1.1875 GHz grade's floorplan holds 54.6% by the specification's formula
+# (cells, their scan growth and the macros over the core), since its netlist
+# is larger in the released outline.
+GRADE_UTILIZATION := 54.6
+
+ifneq ($(GRADE),)
+CHECK_FLOORPLAN := env CHECK_UTILIZATION=$(GRADE_UTILIZATION) $(ROUTER) scripts/check_floorplan.tcl
+endif
 -include scripts/picture.mk
 
 # Project checks
@@ -290,9 +299,10 @@ signoff-ci:
 # project's own checks, and fails if any of them fails.
 SIGNOFF_STEPS := checks window-wires tall-frames mutant-compare handoff-check timing-excerpt spef-compare
 
-# A grade also proves its remap engine equal to the released one
+# A grade also proves its remap engine equal to the released one, and holds
+# its floorplan and placement to its own utilization
 ifneq ($(GRADE),)
-SIGNOFF_STEPS += engine-proof engine-compare
+SIGNOFF_STEPS += floorplan-check engine-proof engine-compare
 endif
 
 # The released grade's run goes on to sign off its ECO, whose own run has the
@@ -338,7 +348,7 @@ signoff: $(FINAL_GDS) handoff
 # early sign-off run in its make signoff alone, which keeps CI near 20 minutes.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
-CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early
+CI_GRADE_STEPS := design-files signoff-ci engine-compare engine-proof synth place early floorplan-check
 CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=1188+ECO=1:design-files \
   GRADE=1188+ECO=1:signoff-ci
 CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
