@@ -77,9 +77,9 @@
       "+test=reset_axil",
       "+test=restart",
       "+test=axil",
-      "+test=frame_done",
-      "+test=frame_edges",
-      "+test=frame_resets"
+      "+test=frame_done +then=frame_edges",
+      "+test=frame_resets",
+      "+test=status_read"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,11 @@
 # only units that neither grade copies. The folder holds only the units that a
 # patch names, and a copy of the whole bench folder with its patches.
 ECO1_SRC := build/eco1/src
-ECO1_PATCHES := $(wildcard eco/eco1_*.patch)
+# The STATUS read fix goes on after ECO 1's own patches: its RTL patch returns
+# STATUS bits 0 to 5 with a clear in flight applied, and its bench patch adds
+# the run that checks it.
+STATUS_READ_PATCHES := eco/status_read_rtl.patch eco/status_read_bench.patch
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco1_tall_frames.patch $(STATUS_READ_PATCHES)
 
 eco-sources: $(ECO1_SRC)/patched
 

@@ -264,6 +264,7 @@ class Plan:
                          E=self.inverted(address[1], "read_address_3"))
         count_select = self.gate("read_count", "NOR2xp33" + L, A=self.inverted(page, "read_page_n"), B=address[0])
         status_select = self.gate("read_status", "AND2x2" + L, A=page, B=address[0])
+        status_select_n = self.gate("read_status_n", "NAND2xp5" + L, A=page, B=address[0])
         count_select_n = self.gate("read_count_n", "INVx1" + L, A=count_select)
 
         # Add FRAME_COUNT and FRAME_DONE to the read data
@@ -276,6 +277,11 @@ class Plan:
                                    C=f"old:{old}")
             else:
                 edited = self.gate(f"rdata_{bit}", "AO21x1" + L, A1=count_select, A2=count, B=f"old:{old}")
+            # Return bits 0 to 5 with a clear in flight applied
+            # The registered clear gives QN only, which is the clear's complement.
+            if bit < 6:
+                clear_n = self.flop_output(f"u_ctrl_regs.status_clear_q[{bit}]")
+                edited = self.gate(f"rdata_{bit}_cleared", "OA21x2" + L, A1=clear_n, A2=status_select_n, B=edited)
             self.rewires.append((old, edited))
 
         # Answer OKAY to reads of 0x00C

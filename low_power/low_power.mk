@@ -6,14 +6,14 @@
 # The revision's RTL is the released RTL with the ECO 1 patch and the
 # revision's own patch on top. Its folder holds a copy of each unit that the
 # revision's design file takes from it, and a copy of the whole bench folder;
-# the ECO 1 patches go on first, then the revision's. The compact derivative
-# patches copies of its own in the same way.
+# the ECO 1 patches and the STATUS read fix go on first, then the revision's.
+# The compact derivative patches copies of its own in the same way.
 LOW_POWER_VARIANT := $(if $(COMPACT),compact,low_power)
 LOW_POWER_SRC := build/$(LOW_POWER_VARIANT)/src
 LOW_POWER_DESIGN := $(LOW_POWER_VARIANT)/callanderine_ltm_$(LOW_POWER_VARIANT).json
 LOW_POWER_UNITS := $(shell python3 scripts/design_field.py --design $(LOW_POWER_DESIGN) files | tr ' ' '\n' | \
   sed -n 's|^$(LOW_POWER_SRC)/rtl/||p')
-LOW_POWER_ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco1_tall_frames.patch
+LOW_POWER_ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco1_tall_frames.patch $(STATUS_READ_PATCHES)
 LOW_POWER_PATCHES := $(sort $(wildcard low_power/low_power_*.patch))
 
 low-power-sources: $(LOW_POWER_SRC)/patched
