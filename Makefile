@@ -38,19 +38,13 @@ endif
 SHIFT_SDC := constraints/shift.sdc
 
 # Spare cells and ECO 2 of the compact derivative
-# COMPACT=1 SPARES=1 adds spare cells to the derivative's final layout in
-# build/compact_spares, and COMPACT=1 ECO=2 makes ECO 2 on that base in
-# build/compact_eco2. ECO 2 is not an ECO of the released grades, so ECO is
-# cleared for the rest of this file.
+# Their stages start from the derivative's final layout of release 1.4, which
+# the derivative's layout with the STATUS read fix replaces, so they are not
+# built here. They run at commit 7271511.
 SPARES ?=
-COMPACT_STAGE :=
 ifneq ($(COMPACT),)
-ifneq ($(ECO),)
-$(if $(filter 2,$(ECO)),,$(error the compact derivative takes ECO=2 alone))
-COMPACT_STAGE := eco2
-override ECO :=
-else ifneq ($(SPARES),)
-COMPACT_STAGE := spares
+ifneq ($(ECO)$(SPARES),)
+$(error the spare base and ECO 2 of the compact derivative run at commit 7271511 only)
 endif
 endif
 
@@ -99,18 +93,6 @@ DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
 RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/$(VARIANT)/src/rtl
 SYNTH_CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 SYNTH_CLOCK_GATE_BITS := 4
-ifneq ($(COMPACT_STAGE),)
-BUILD := build/compact_$(COMPACT_STAGE)
-SIGNOFF_CONFIG := signoff/callanderine_ltm_compact_$(COMPACT_STAGE).toml
-COMMITTED_VIEWS := eco/compact_$(COMPACT_STAGE)/views
-README_PICTURES := eco/compact_$(COMPACT_STAGE)
-endif
-ifeq ($(COMPACT_STAGE),eco2)
-VARIANT := compact_eco2
-DESIGN := eco/callanderine_ltm_compact_eco2.json
-DESIGN_FIELD := python3 scripts/design_field.py --design $(DESIGN)
-RTL_ORDER := python3 scripts/rtl_order.py --design $(DESIGN) --copies build/compact_eco2/src/rtl
-endif
 endif
 
 # Design description
@@ -342,9 +324,7 @@ signoff: $(FINAL_GDS) handoff
 # calls of that grade, then the ECO's bench on both grades and its counter
 # proof, then the clock-gated revision's bench, reset-value runs and
 # synthesis, then the compact derivative's RTL check, synthesis, placement,
-# early sign-off and floorplan and scan check, then ECO 2's RTL list and bench.
-# The base with spare cells and ECO 2 start from a routed database, so their
-# layout stages run in their make signoff alone. The revision's placement and
+# early sign-off and floorplan and scan check. The revision's placement and
 # early sign-off run in its make signoff alone, which keeps CI near 20 minutes.
 CI_STEPS := design-files model-test signoff-ci synth place equiv early floorplan-check checks
 CI_GRADES := 1188
@@ -354,7 +334,7 @@ CI_ECO_STEPS := ECO=1:design-files ECO=1:signoff-ci ECO=1:counter-proof GRADE=11
 CI_LOW_POWER_STEPS := LOW_POWER=1:design-files LOW_POWER=1:signoff-ci LOW_POWER=1:low-power-reset-rtl \
   LOW_POWER=1:synth
 CI_COMPACT_STEPS := COMPACT=1:compact-rtl-same COMPACT=1:synth COMPACT=1:place COMPACT=1:early \
-  COMPACT=1:floorplan-check COMPACT=1+ECO=2:design-files COMPACT=1+ECO=2:signoff-ci
+  COMPACT=1:floorplan-check
 
 ci:
 	@test -z "$(GRADE)" || { echo "ci: runs every grade itself, so give it no GRADE"; exit 1; }
@@ -381,8 +361,5 @@ ci:
 
 # Compact derivative checks
 -include compact/compact.mk
-
-# Spare cells and ECO 2 of the compact derivative
--include eco/eco2.mk
 
 FORCE:
