@@ -127,8 +127,13 @@ bit   name             set when
 10    FRAME_ERROR      a frame that ended normally had a stream error
 ====  ===============  =======================================================
 
-Writing 1 to a sticky bit clears it. If a bit is set in the same cycle as it
-is cleared, it stays set.
+Writing 1 to a sticky bit clears it. A write of 1 judged at edge ``j`` clears
+a bit of 0 to 5 whose cause was sampled at ``j - 1`` or earlier, and never one
+whose cause was sampled at ``j`` or later. A STATUS read accepted at the same
+edge ``j`` returns 0 in each of bits 0 to 5 that the write clears, and a cause
+sampled at ``j`` or later shows from a later read on. FRAME_DONE and
+FRAME_ERROR follow their own rules (sections Frame completion and Frame
+errors).
 
 Frame completion
 ~~~~~~~~~~~~~~~~
@@ -138,7 +143,10 @@ BUSY as it falls. Release 1.2 adds them to both speed grades. In releases 1.0
 and 1.1, bit 7 of STATUS reads 0 and 0x00C is outside the map.
 
 A frame ends normally when it reaches its end edge ``E_end = E0 + 1024 (H +
-29) + 256`` without an ``rst_n`` in between. Every such frame sets FRAME_DONE and
+29) + 256``. ``rst_n`` cuts a frame short when its first clearing edge ``R + 2``
+comes before ``E_end``. A frame whose ``E_end`` is ``R + 2`` or earlier ends
+normally, and the reset then clears FRAME_DONE and FRAME_COUNT at ``R + 2``.
+Every frame that ends normally sets FRAME_DONE and
 adds one to FRAME_COUNT, and a read that samples STATUS or FRAME_COUNT at
 ``E_end`` or later sees the frame. A read that samples before ``E_end`` does not.
 
@@ -158,8 +166,8 @@ Frame errors
 
 FRAME_ERROR tells you, in the same read that shows FRAME_DONE, whether the
 frame that just ended had a stream error, so that you need not clear bits 0
-to 3 between frames. Release 1.5 adds it to the compact derivative with
-ECO 2. In every other layout bit 10 reads 0 and ignores writes.
+to 3 between frames. ECO 2 of the compact derivative adds it. ECO 2 is not
+released, so in every released layout bit 10 reads 0 and ignores writes.
 
 A frame sets FRAME_ERROR when it ends normally, at the edge at which it sets
 FRAME_DONE, if a cause of MISSING_PIXEL, TLAST_ERROR, TUSER_ERROR or
@@ -199,7 +207,9 @@ that writes CURVE_UPDATE as 1 (with WSTRB bit 0 set) while no frame is in
 flight clears CURVES_INVALID.
 
 A frame is in flight at an edge ``t`` when ``E0 < t < E0 + 1024 (H + 29) + 256``
-for the frame's ``E0`` and ``H``, and an ``rst_n`` has not ended it. A write is
+for the frame's ``E0`` and ``H``, and an ``rst_n`` has not ended it. An ``rst_n``
+ends the frame at its first clearing edge ``R + 2``, so the frame is still in
+flight at ``R + 2``. A write is
 judged at the ``axil_clk`` edge at which both its address and its data have
 been accepted, and it is refused if a frame is in flight at that edge. So a
 write judged at the edge of a frame's TUSER is accepted, and the frame uses
@@ -230,7 +240,9 @@ write is judged at the edge at which the second of them is accepted, and
 BVALID rises in the cycle after that edge and stays 1 until BREADY. A read
 samples its register at the edge after its address is accepted, and RVALID
 rises in the cycle after that and stays 1 until RREADY. While a transaction
-is open, the READY outputs of the other channels are 0. If a read address is
+is open, the READY outputs of the other channels are 0, except that the
+channel that completes a write accepted together with a read stays ready
+until it takes its transfer. If a read address is
 accepted at the same edge as the address or the data of a write, the write is
 served first: the read samples its register only after the write has been
 judged, so it returns the written value, and BVALID comes before RVALID.
@@ -241,7 +253,9 @@ Resets
 Both resets are synchronous to their own clock. Each domain samples its reset
 through two flops. Let ``R`` be the first edge at which ``rst_n`` is sampled 0,
 and ``F`` the first later edge at which it is sampled 1. The core registers
-are cleared at edges ``R + 2`` to ``F + 1``, and ``m_axis_tvalid`` falls right
+are cleared at edges ``R + 2`` to ``F + 1``. A read that samples at edge ``s``
+returns the registers as they stand after edge ``s - 1``, so a read that
+samples at ``R + 2`` sees them before the clear. ``m_axis_tvalid`` falls right
 after edge ``R + 1`` and stays 0 at least until edge ``F + 1``, so the next
 stage samples it 0 from edge ``R + 2`` on. The first edge at which the core takes
 input again is ``F + 2``: a TUSER pixel sampled at ``F + 2`` starts a frame, and
@@ -253,8 +267,8 @@ one sampled at ``F + 1`` is ignored. ``axil_rst_n`` acts the same way on
 =================  ==================================================  ==================================
 reset              clears                                              keeps
 =================  ==================================================  ==================================
-``rst_n`` alone    the frame in flight, the pixel pipeline, the        CTRL, HEIGHT, CURVES_INVALID, the
-                   memory controllers, STATUS bits 0 to 5, FRAME_DONE  curve tables
+``rst_n`` alone    the frame in flight, the pixel pipeline, the        CTRL, HEIGHT, CURVE_REFUSED,
+                   memory controllers, STATUS bits 0 to 5, FRAME_DONE  CURVES_INVALID, the curve tables
                    and BUSY, FRAME_COUNT.
                    ``m_axis_tvalid`` is 0 during reset. Input is
                    ignored until a TUSER pixel arrives after reset.

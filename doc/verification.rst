@@ -766,7 +766,7 @@ frame after any clear judged at the same edge, and lets a read that samples
 at ``E_end`` see the frame. Next to an ``rst_n`` it judges a read that samples
 at R or R + 1 on the values before the clear and one from R + 3 on the
 cleared values. At R + 2 it judges only the bits that ``rst_n`` keeps (section
-Readings of the documents). Every STATUS read of the nine released runs now
+What is not checked). Every STATUS read of the nine released runs now
 expects FRAME_DONE where a frame has ended, and most runs also read
 FRAME_COUNT. The ``axil`` run takes 0x00C off its list of unmapped
 addresses, and reads and writes the seven unmapped addresses that differ from
@@ -1221,24 +1221,9 @@ Where the documents leave a point open, the bench takes these readings.
   also sets TUSER_ERROR.
 - After the B or R handshake the slave is idle, so all three READY outputs
   are 1 at the next ``axil_clk`` edge.
-- A W1C write clears at its judging edge, so a bit whose event is sampled at
-  that same edge stays set. A read taken with a write of 1 to FRAME_DONE
-  that is judged after ``E_end`` therefore returns FRAME_DONE 0.
 - A read taken with a write samples at some ``axil_clk`` edge after the
   judging edge. The cases with FRAME_DONE and FRAME_COUNT place the write
   where every such edge up to the next TUSER gives the same value.
-- "Cleared at edges R + 2 to F + 1" leaves open whether a read that samples
-  at R + 2 sees the core registers before or after their clear. At R + 2 the
-  bench judges only the STATUS bits that ``rst_n`` keeps (CURVE_REFUSED,
-  CURVES_INVALID and bits 31:10) and bits 31:16 of FRAME_COUNT. A read at R or
-  R + 1 sees the values before the clear, BUSY included, and a read from
-  R + 3 to F + 2 sees them cleared.
-- A frame whose ``E_end`` is R or earlier ends normally, since ``rst_n`` was
-  not sampled 0 between its TUSER and its end. A frame whose ``E_end`` is
-  R + 2 or later is cut. Where ``E_end`` is R + 1 the documents do not say
-  whether the frame counts, so a read that samples at R + 1 is not judged on
-  FRAME_DONE and FRAME_COUNT there. From R + 3 on both read 0 in every case
-  until a later frame ends.
 
 What is not checked
 -------------------
@@ -1283,7 +1268,14 @@ What is not checked
   (and 350). Offsets 2 and 3 are each run once on each phase of
   ``axil_clk``, under a reset of 1 edge on one phase and of 8 edges on the
   other. Offsets -5, 0 and 1 are run once each, and no other offset is run.
-  No FRAME_COUNT read samples at R + 2, where only bits 31:16 are fixed.
+  No FRAME_COUNT read samples at R + 2.
+- A STATUS read that samples at R + 2 is judged only on the bits that
+  ``rst_n`` keeps (CURVE_REFUSED, CURVES_INVALID and bits 31:10), although the
+  interface description defines it to see the registers before their clear.
+- Whether a frame whose ``E_end`` is R + 1 or R + 2 counts. The read that
+  samples at R + 1 where ``E_end`` is R + 1 is not judged on FRAME_DONE and
+  FRAME_COUNT, no read samples at ``E_end`` where it is R + 2, and from R + 3
+  on both read 0.
 - The counter proof ties both units to one clock, so the crossing of the count
   from ``clk`` into the ``axil_clk`` read path rests on timing analysis. It
   proves the read at ``reg_read_data``, not at the port, and takes a normal end
