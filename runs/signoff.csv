@@ -43,19 +43,19 @@ callanderine_ltm_1188_eco1,timed_endpoints,41242
 callanderine_ltm_1188_eco1,wire_length_um,381495
 callanderine_ltm_compact,bench_cycles_per_kpixel,2000
 callanderine_ltm_compact,bench_latency_cycles,29731
-callanderine_ltm_compact,cell_area_um2,7569.25
-callanderine_ltm_compact,cell_power_mw,15.2943
+callanderine_ltm_compact,cell_area_um2,7472.86
+callanderine_ltm_compact,cell_power_mw,15.4268
 callanderine_ltm_compact,core_area_um2,33068
 callanderine_ltm_compact,die_area_um2,33952.1
 callanderine_ltm_compact,excepted_endpoints,0
 callanderine_ltm_compact,exceptions,2
-callanderine_ltm_compact,hold_slack_ns,0.001911
+callanderine_ltm_compact,hold_slack_ns,0.006267
 callanderine_ltm_compact,period_ns,0.941
-callanderine_ltm_compact,power_mw,56.3151
-callanderine_ltm_compact,setup_slack_ns,0.051769
-callanderine_ltm_compact,synth_cells,36592
-callanderine_ltm_compact,timed_endpoints,41214
-callanderine_ltm_compact,wire_length_um,370895
+callanderine_ltm_compact,power_mw,56.4309
+callanderine_ltm_compact,setup_slack_ns,0.028059
+callanderine_ltm_compact,synth_cells,36650
+callanderine_ltm_compact,timed_endpoints,41220
+callanderine_ltm_compact,wire_length_um,362796
 callanderine_ltm_compact_spares,bench_cycles_per_kpixel,2000
 callanderine_ltm_compact_spares,bench_latency_cycles,29731
 callanderine_ltm_compact_spares,cell_area_um2,7752.67
@@ -87,16 +87,16 @@ callanderine_ltm_eco1,timed_endpoints,38718
 callanderine_ltm_eco1,wire_length_um,365081
 callanderine_ltm_low_power,bench_cycles_per_kpixel,2000
 callanderine_ltm_low_power,bench_latency_cycles,29731
-callanderine_ltm_low_power,cell_area_um2,7593.45
-callanderine_ltm_low_power,cell_power_mw,14.7864
+callanderine_ltm_low_power,cell_area_um2,7475.97
+callanderine_ltm_low_power,cell_power_mw,14.4514
 callanderine_ltm_low_power,core_area_um2,41052.7
 callanderine_ltm_low_power,die_area_um2,42037.1
 callanderine_ltm_low_power,excepted_endpoints,0
 callanderine_ltm_low_power,exceptions,2
-callanderine_ltm_low_power,hold_slack_ns,0.002615
+callanderine_ltm_low_power,hold_slack_ns,0.005714
 callanderine_ltm_low_power,period_ns,0.941
-callanderine_ltm_low_power,power_mw,55.8351
-callanderine_ltm_low_power,setup_slack_ns,0.030918
-callanderine_ltm_low_power,synth_cells,36592
-callanderine_ltm_low_power,timed_endpoints,41214
-callanderine_ltm_low_power,wire_length_um,372471
+callanderine_ltm_low_power,power_mw,55.4932
+callanderine_ltm_low_power,setup_slack_ns,0.0414
+callanderine_ltm_low_power,synth_cells,36650
+callanderine_ltm_low_power,timed_endpoints,41220
+callanderine_ltm_low_power,wire_length_um,365682
