@@ -129,7 +129,7 @@ its RTL was changed.
      - high
      - The outline is fixed, and about 620 um2 of cells take the first grade's core from 53.0% to 54.5% at the floorplan.
      - Logic was moved across the existing registers before any was added, and each change was synthesized against the core. The grade starts at 54.6%, 640 um2 above the first grade, and routes at 56.5%.
-     - Trial synthesis table in the run record 1.1875 GHz grade: release 1.0 at 842 ps and the grade's RTL; the floorplan check and the sign-off's size check on the first grade's outline.
+     - Trial synthesis table in the run record 1.1875 GHz grade: release 1.0 at 842 ps and the grade's RTL; the floorplan and scan check on the grade's floorplan and placed databases at its own 54.6% (54.55% at the floorplan), in CI and in ``make GRADE=1188 signoff``; the sign-off's size check on the first grade's outline.
    * - SG-3
      - high
      - The level-1 memory has no free cycle modulo 4, so an added engine stage would move an O1 write onto the base read.
@@ -254,7 +254,8 @@ revision's placement before its floorplan was written.
 Spare cells and ECO 2
 ---------------------
 
-The plan for the base with spare cells and for ECO 2 on it (release 1.5) was
+The plan for the base with spare cells and for ECO 2 on it (built at commit
+7271511, not released) was
 read against the derivative's final layout, its clock tree and chains, and
 ECO 1's record before the stage scripts were written.
 
@@ -292,3 +293,41 @@ ECO 1's record before the stage scripts were written.
      - The ``[frozen]`` placement check sees only moved and removed cells, so a resized released cell (a ``scan_en`` buffer upsized for the spare flops' SE loads) would pass unseen.
      - No released cell moves, is resized or changes master, the stage stops if one does, and the hold repair of the new hops runs with every released cell and every other net dont_touch, so it can only add buffers.
      - The base's ``[frozen]`` figures against its goals of 0 cells moved and 0 resized; the base's electrical check.
+
+STATUS read with a clear
+------------------------
+
+The fix of the STATUS read taken with a clear of bits 0 to 5 was read against
+the interface description, ECO 1's stage and the flows of the revision and
+the derivative before its patches were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 30 30 30
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SR-1
+     - high
+     - A read accepted with a clear at ``j`` samples at ``j + 2``, between the clear's two ``clk`` edges, so a cause sampled at ``j - 1`` read set with the clear and clear at the next read.
+     - The read multiplexer returns bits 0 to 5 with ``status_clear_q`` applied, which holds the clear from ``j`` to ``j + 2``.
+     - Bench run ``status_read``: causes of each bit at ``j - 2``, ``j - 1`` and ``j`` on every phase that the stream allows, the read with the clear compared with a read at ``j + 6``; its eight cases at ``j - 1`` fail without the fix. It runs in each configuration's bench and sign-off.
+   * - SR-2
+     - medium
+     - A mask that stayed on after ``j + 2``, or one taken from the core's copy of the clear, would hide a cause sampled at ``j`` that survives the clear.
+     - The mask is the ``axil_clk`` register itself, so a read that samples after ``j + 2`` sees the core's bits unmasked.
+     - The ``status_read`` cases at ``j``, whose later read must show the bit set.
+   * - SR-3
+     - medium
+     - The revision and the derivative have no ECO stage, so the fix changes their layouts, and the derivative's setup margin and hold are those of a new run.
+     - Both are laid out again by their own flows and signed off under their own configurations, and their release layouts are rebuilt at their release commits.
+     - The revision's and the derivative's sign-off runs and run record (run record: Release 1.4.1).
+   * - SR-4
+     - medium
+     - ECO 1's stage edits the read data in front of the D pins, so the fix adds cells to the ECO and must stay within its targets of 230 cells and 800 nets.
+     - One NAND2 of the STATUS read decode and one OA21 a bit, placed and routed by the ECO stage with every released cell locked.
+     - Each ECO's sign-off goals and ``[frozen]`` check.
+

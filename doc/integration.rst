@@ -312,6 +312,14 @@ frames it sent can work as follows:
    that, so use release 1.2.1 if your driver reads STATUS together with the
    clear.
 
+A STATUS read taken with a clear of bits 0 to 5 returns 0 in each bit that
+the clear names, and a cause sampled at the clear's judging edge or later
+shows from the next read on (interface description, section Registers).
+Releases before 1.4.1 could return such a bit set when its cause came one
+``clk`` edge before the judging edge, while the next read showed it clear, so
+with an earlier release read STATUS again after a clear before you act on
+bits 0 to 5.
+
 A frame that ``rst_n`` cuts short is neither counted nor flagged, and
 ``rst_n`` clears both. ``axil_rst_n`` alone keeps both, so the count survives a
 reset of the AXI4-Lite side. Release 1.0 and 1.1 read bit 7 as 0 and answer

@@ -391,6 +391,12 @@ patch under ``eco/`` that make applies to a copy of the sources. Each ECO has a
 sign-off configuration of its own with the same limits, a ``[frozen]`` table
 that names what the ECO must leave unchanged, and targets of its own.
 
+The clock-gated revision and the compact derivative are built from patched
+copies of the released RTL and have no ECO stage. A change to them goes into
+their patch list, and each is laid out again by its own flow and signed off
+under its own configuration. Its earlier layout is then rebuilt at the commit
+of its release.
+
 A speed grade is the same block signed off at faster clocks beside the
 released one, with the same function, pins, outline and latency, so that the
 SoC can take either. It has a folder of its own (``grade_1188`` for the
@@ -470,6 +476,28 @@ nets rerouted     800     about 350 nets gain or lose pins (one for each new cel
                           router may rip up as many neighbours again
 ================  ======  ===========================================================
 
+STATUS read with a clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ctrl_regs`` holds the clear of STATUS bits 0 to 5 in ``status_clear_q`` for
+one ``axil_clk`` cycle, so ``frame_ctrl`` applies it at the two ``clk`` edges
+``j + 1`` and ``j + 2`` after its judging edge ``j``. A cause sampled at ``j -
+1`` sets its bit at ``j + 1``, where the set wins over the clear's first edge,
+and the second edge removes it. A STATUS read accepted at ``j`` samples at the
+next ``axil_clk`` edge ``j + 2``, between those two edges. The read multiplexer
+therefore returns bits 0 to 5 as ``status_core & ~status_clear_q``, which is what
+the second edge leaves of every cause sampled up to ``j - 1``. A cause sampled
+at ``j`` or later reaches its bit at ``j + 2`` or later and shows from the next
+read on. FRAME_DONE keeps its own clear, which acts at its first edge.
+
+The change is ``eco/status_read_rtl.patch``, applied after ECO 1's patches
+wherever they are applied, and ``eco/status_read_bench.patch`` adds the bench
+run ``status_read``. In both grades ECO 1's stage takes it as one NAND2 of the
+STATUS read decode and one OA21 for each of bits 0 to 5 in front of the D pins
+of the read data, so the ECO's targets stay as derived above. The clock-gated
+revision and the compact derivative take the patch into their RTL and are laid
+out again by their own flows (section Changes after release).
+
 Clock-gated revision
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -481,14 +509,15 @@ workload (clock, sequential and combinational power together, released 23.83
 mW). SRAM power is recorded but has no goal, and the SRAM clocks stay ungated,
 because the SRAM views charge every clock edge whatever the enable.
 
-The revision's RTL is the released RTL with ``eco/eco1_rtl.patch`` and the
-revision's own ``low_power/low_power_rtl.patch`` on top, applied by make to
+The revision's RTL is the released RTL with ``eco/eco1_rtl.patch``,
+``eco/status_read_rtl.patch`` and the revision's own
+``low_power/low_power_rtl.patch`` on top, applied by make to
 copies in ``build/low_power/src``. Its design file is
 ``low_power/callanderine_ltm_low_power.json``, its build folder
 ``build/low_power`` and its make variable ``LOW_POWER=1``. The bench is the
-locked bench with the ECO 1 bench patches, and ``low_power/low_power_bench.patch``
-adds the reset-value runs of section Verification of the clock-gated revision
-in the verification document.
+locked bench with the ECO 1 bench patches and ``eco/status_read_bench.patch``,
+and ``low_power/low_power_bench.patch`` adds the reset-value runs of section
+Verification of the clock-gated revision in the verification document.
 
 Clock gates
 ^^^^^^^^^^^
@@ -609,8 +638,11 @@ pins                               released edge    the SoC's channels
 Spare cells and ECO 2
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 adds two layouts beside the compact derivative, each with a
-sign-off configuration of its own and the derivative's limits. The base
+Two layouts were built beside the compact derivative of release 1.4, each
+with a sign-off configuration of its own and the derivative's limits. Neither
+is released. Both start from the derivative's layout of release 1.4, which
+the derivative's layout with the STATUS read fix replaces, so they are built
+only at commit 7271511 (section STATUS read with a clear). The base
 (``callanderine_ltm_compact_spares``, ``make COMPACT=1 SPARES=1``) is the
 derivative's final layout of release 1.4 with spare modules in the sites that
 fill held. ECO 2 (``callanderine_ltm_compact_eco2``, ``make COMPACT=1 ECO=2``)

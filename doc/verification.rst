@@ -943,6 +943,40 @@ assertion that their ``Expect`` line names: the count saturating at 0xFFFF,
 bit 16 of the read data taken from the count, and an end counted in reset. All
 three fail, and the target runs in about 10 s.
 
+STATUS read with a clear
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/status_read_bench.patch`` goes on after the ECO 1 bench patches
+wherever they are applied, so every configuration with ECO 1, the revision
+and the derivative run it. Its register model shows bits 0 to 5 two edges
+after their cause, as the block does, and its run ``status_read`` judges a
+STATUS read accepted at the same ``axil_clk`` edge ``j`` as a write of 1 to
+one of those bits (WSTRB 0x1). Each case first clears bits 0 to 7, places the
+cause of the bit at ``j - 2``, ``j - 1`` or ``j``, and reads STATUS again at
+``j + 6`` with no write between. Both words are compared whole with the
+model's, and a bit other than BUSY that reads 1 with the clear and 0 later
+fails the case. A cause at ``j - 2`` or ``j - 1`` must read 0 in both, and one
+at ``j`` must survive the clear.
+
+Expected pixels fall on edges of the same parity as ``E0``, and ``j`` is an
+``axil_clk`` edge, so each offset of MISSING_PIXEL and TLAST_ERROR occurs on
+one phase of ``E0`` only, and HEIGHT_ERROR and CURVE_BYPASS are caused by
+the TUSER itself. The run has 24 cases: every bit at every offset on the
+phase that allows it, and TUSER_ERROR and EXTRA_PIXEL (an extra pixel in
+the frame and in the flush) on both phases. It takes 142,663 edges.
+
+On the ECO RTL without ``eco/status_read_rtl.patch`` exactly the eight cases
+at ``j - 1`` fail, for example::
+
+  case EXTRA_PIXEL caused at j - 1, j = 20927, E0 on an axil_clk edge, in the flush: STATUS 108 with the clear and 100 after it, fail
+  case MISSING_PIXEL caused at j - 1, j = 50963, E0 between axil_clk edges: STATUS 101 with the clear and 100 after it, fail
+
+With the patch all 24 pass, on both grades' ECO RTL and on the revision's and
+the derivative's copies. The sign-off allows 12 runs, so the patch also adds
+``+then=NAME``, which runs a second test after both resets in the same
+simulation. ``frame_edges`` runs after ``frame_done`` in one simulation, and
+the logs of the twelve earlier runs are unchanged by the patch.
+
 The clock-gated revision
 ------------------------
 
