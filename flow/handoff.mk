@@ -138,11 +138,13 @@ HANDOFF_MODEL_TOLERANCE_PS := 5
 # A scan flop whose D input is tied low takes the SI setup arc of its !D*SE
 # condition in shift, 9.9 ps at SS, and the unconditional arc of 16.9 ps in
 # the functional mode. The views are written from the functional
-# constraints, so the clock-gated revision's SS shift model reads 7.0 ps less
-# setup slack than flat timing at scan_in[27], whose first flop has D tied
-# low, with 7.8 ns of slack left. A model on the safe side by that much is
-# accepted there, and the optimistic side keeps the 5 ps.
-ifneq ($(LOW_POWER),)
+# constraints, so where such a flop is first in its chain the SS shift model
+# reads about 7 ps less setup slack than flat timing at that scan input, with
+# 7.7 ns of slack left. In the compact derivative the first flops of
+# scan_in[23] and scan_in[27] are such flops. The clock-gated revision and the
+# derivative therefore accept a model on the safe side by up to 10 ps, and the
+# optimistic side keeps the 5 ps.
+ifneq ($(LOW_POWER)$(COMPACT),)
 HANDOFF_MODEL_PESSIMISM_PS := 10
 else
 HANDOFF_MODEL_PESSIMISM_PS := $(HANDOFF_MODEL_TOLERANCE_PS)
