@@ -483,11 +483,12 @@ Release 1.3 adds a clock-gated revision of the 1.0625 GHz grade, for an SoC
 that wants the block at lower standard-cell power. It takes the place of the
 released block in the same slot: the outline, every pin's name, direction,
 layer and rectangle, the clocks, the latency and the register map of release
-1.2.1 (with FRAME_DONE and FRAME_COUNT) are the same. Its hand-off set is
-built by ``make LOW_POWER=1 handoff`` into ``build/low_power/handoff``, and its
-LEF, Liberty and SDC are in low_power/views. The figures of this section are
-from the revision's sign-off (run record: Sign-off of the clock-gated
-revision).
+1.2.1 (with FRAME_DONE and FRAME_COUNT) and the STATUS read fix of release
+1.4.1 are the same. Its hand-off set is built by ``make LOW_POWER=1 handoff``
+into ``build/low_power/handoff``, and its LEF, Liberty and SDC are in
+low_power/views. The figures of this section are from the sign-off of the
+revision's layout of release 1.4.1 and its hand-off check (run record:
+Release 1.4.1).
 
 These stay exactly as for the released grade:
 
@@ -495,7 +496,8 @@ These stay exactly as for the released grade:
   released LEF but for its title line, and the swap check holds it pin by
   pin)
 - the latency of 29,731 cycles, the pixel rate and the frame timing
-- the register map, reset values and access rules of release 1.2.1
+- the register map, reset values and access rules of release 1.2.1, with
+  the STATUS read fix
 - the port budgets in both modes, the scan chains' ports and budgets, and
   ``scan_en``, which now also opens every clock gate in shift
 - the supply pins, the grid and the feed points
@@ -505,49 +507,44 @@ These differ:
 ==========================================  ===================  ===================
 quantity                                    revision             released grade
 ==========================================  ===================  ===================
-standard-cell power at TT on the workload   14.8 mW              23.8 mW
-power at TT on the workload                 55.8 mW              64.9 mW
-``clk`` insertion at registers, SS / FF     239.6 / 142.5 ps     214.7 / 129.5 ps
-``clk`` register skew, SS / FF              49.3 / 25.2 ps       22.6 / 16.1 ps
-``axil_clk`` insertion, SS / FF             243.8 / 144.3 ps     213.1 / 126.0 ps
-setup slack, SS                             +30.9 ps             +31.1 ps
-hold slack, FF                              +2.6 ps              +4.4 ps
-static IR drop, VSS / VDD                   1.50% / 0.97%        1.74% / 1.23%
+standard-cell power at TT on the workload   14.5 mW              23.8 mW
+power at TT on the workload                 55.5 mW              64.9 mW
+``clk`` insertion at registers, SS / FF     252.5 / 150.6 ps     214.7 / 129.5 ps
+``clk`` register skew, SS / FF              47.3 / 28.1 ps       22.6 / 16.1 ps
+``axil_clk`` insertion, SS / FF             264.3 / 157.2 ps     213.1 / 126.0 ps
+setup slack, SS                             +41.4 ps             +31.1 ps
+hold slack, FF                              +5.7 ps              +4.4 ps
+static IR drop, VSS / VDD                   1.50% / 1.00%        1.74% / 1.23%
 ==========================================  ===================  ===================
 
 The insertion delays are the flow's, from the routed layout. The clock
-arrives 25 to 31 ps later at the registers than in the released block,
+arrives 38 to 51 ps later at the registers than in the released block,
 because most registers sit behind a gate and its buffer, so balance your
 clock tree to the revision's timing models rather than the released ones.
-Of the 55.8 mW, 41.05 mW is in the SRAMs as before (21.05 mW from their
+Of the 55.5 mW, 41.04 mW is in the SRAMs as before (21.05 mW from their
 views and 20 mW of allowances), because their clocks are not gated. Of the
-standard cells' 14.8 mW, 6.7 mW is in the clock trees and gates.
+standard cells' 14.5 mW, 6.4 mW is in the clock trees and gates.
 
 Use the revision's own timing models. Each agrees with flat timing of the
-set within 0.8 ps on every port, but one. In shift mode the model of
-``scan_in[27]`` reads 7.0 ps (SS) and 2.75 ps (TT) less setup slack than flat
-timing, on a path with 7.8 ns to spare. Its first flop has its D input tied
-low, so in shift its SI setup is that of the cell's ``!D*SE`` arc (9.9 ps at
-SS), while the model, written from the functional constraints, carries the
-unconditional arc of 16.9 ps into both modes. Flat timing of the set reads
-8.0 ps less setup than the sign-off at SS.
+set within 0.9 ps on every port in both modes, the scan inputs included.
+Flat timing of the set reads 11.1 ps less setup than the sign-off at SS.
 
 The revision's SDC refers its budgets to reference pins of its own, the
-clock pins of ``u_level1_memory.u_lvl_a_wrap.data_q[89]`` for ``clk`` and of
-``u_curve_table.entries[32].word_q[11]`` for ``axil_clk``. Move the budgets by
-these arrivals, from the flat timing of the revision's
-set in ``make LOW_POWER=1 handoff-check``, when you time the revision's
-model at the top:
+clock pins of ``u_remap_engine.lane[2].u_lane.product_valid_q`` for ``clk``
+and of ``u_curve_table.entries[12].word_q[5]`` for ``axil_clk``. Move the
+budgets by these arrivals, from the flat timing of the revision's set in
+``make LOW_POWER=1 handoff-check``, when you time the revision's model at the
+top:
 
 ============  ======  =========  =========
 clock         corner  early      late
 ============  ======  =========  =========
-``clk``       SS      218.02 ps  261.27 ps
-``clk``       TT      162.41 ps  192.74 ps
-``clk``       FF      130.46 ps  154.38 ps
-``axil_clk``  SS      225.40 ps  262.25 ps
-``axil_clk``  TT      167.17 ps  193.78 ps
-``axil_clk``  FF      134.08 ps  154.57 ps
+``clk``       SS      230.84 ps  273.89 ps
+``clk``       TT      172.45 ps  203.03 ps
+``clk``       FF      138.71 ps  162.91 ps
+``axil_clk``  SS      244.51 ps  284.08 ps
+``axil_clk``  TT      181.62 ps  210.18 ps
+``axil_clk``  FF      146.17 ps  168.23 ps
 ============  ======  =========  =========
 
 A driver needs no change: the revision keeps the register map of release
@@ -564,8 +561,8 @@ edge and its order along the edge, so that the channels to the ISP stages,
 the fabric and the scan controller keep their shape. Its hand-off set is
 built by ``make COMPACT=1 handoff`` into ``build/compact/handoff``, and its
 LEF, Liberty and SDC are in compact/views. The figures of this section are
-from the derivative's sign-off (run record: Sign-off of the compact
-derivative).
+from the sign-off of the derivative's layout of release 1.4.1 and its
+hand-off check (run record: Release 1.4.1).
 
 These stay exactly as for the revision:
 
@@ -601,38 +598,41 @@ quantity                                    derivative           revision
 ==========================================  ===================  ===================
 die                                         164.808 x 206.010    183.384 x 229.230
                                             um                   um
-standard-cell power at TT on the workload   15.3 mW              14.8 mW
-power at TT on the workload                 56.3 mW              55.8 mW
-``clk`` insertion at registers, SS / FF     239.2 / 143.1 ps     239.6 / 142.5 ps
-``clk`` register skew, SS / FF              27.4 / 22.6 ps       49.3 / 25.2 ps
-``axil_clk`` insertion, SS / FF             231.7 / 138.5 ps     243.8 / 144.3 ps
-setup slack, SS                             +51.8 ps             +30.9 ps
-hold slack, FF                              +1.9 ps              +2.6 ps
-static IR drop, VDD / VSS                   1.87% / 1.62%        0.97% / 1.50%
+standard-cell power at TT on the workload   15.4 mW              14.5 mW
+power at TT on the workload                 56.4 mW              55.5 mW
+``clk`` insertion at registers, SS / FF     250.3 / 148.7 ps     252.5 / 150.6 ps
+``clk`` register skew, SS / FF              29.9 / 21.8 ps       47.3 / 28.1 ps
+``axil_clk`` insertion, SS / FF             242.5 / 145.0 ps     264.3 / 157.2 ps
+setup slack, SS                             +28.1 ps             +41.4 ps
+hold slack, FF                              +6.3 ps              +5.7 ps
+static IR drop, VDD / VSS                   1.88% / 1.62%        1.00% / 1.50%
 ==========================================  ===================  ===================
 
 The insertion delays are the flow's, from the routed layout. The thinnest
-hold is at a scan input port, ``scan_in[9]``, into its first flop, so the
-SoC's scan controller should not drive the scan inputs earlier than the
-budget's minimum of 0 ns after the clock.
+hold is on a scan hop inside the block, and the thinnest at a port is
++8.4 ps at ``s_axil_wdata[10]`` at FF in flat timing of the set.
 
 Use the derivative's own timing models. Each agrees with flat timing of the
-set within 0.8 ps on every port in both modes, the scan inputs included,
-and flat timing reads 8.4 ps less setup than the sign-off at SS. The SDC
-refers the budgets to the clock pins of
-``u_level1_memory.u_lvl_a_wrap.read_data[80]`` for ``clk`` and of
-``u_curve_table.entries[51].word_q[18]`` for ``axil_clk``, which the set's
+set within 0.7 ps on every port in both modes, except ``scan_in[23]`` and
+``scan_in[27]`` in shift. Their first flops have D tied low, so in shift
+their SI setup is that of the cell's ``!D*SE`` arc, while the models, written
+from the functional constraints, carry the unconditional arc. There the SS
+model reads up to 7.2 ps and the TT model up to 4.9 ps less setup slack than
+flat timing, on paths with 7.7 ns to spare. Flat timing reads 7.5 ps less
+setup than the sign-off at SS. The SDC refers the budgets to the clock pins
+of ``u_remap_engine.lane[24].u_lane.segment_valid_q`` for ``clk`` and of
+``u_curve_table.entries[33].word_q[11]`` for ``axil_clk``, which the set's
 flat timing reaches at these arrivals:
 
 ============  ======  =========  =========
 clock         corner  early      late
 ============  ======  =========  =========
-``clk``       SS      218.04 ps  260.61 ps
-``clk``       TT      162.55 ps  192.72 ps
-``clk``       FF      131.20 ps  154.81 ps
-``axil_clk``  SS      213.13 ps  250.29 ps
-``axil_clk``  TT      158.68 ps  185.15 ps
-``axil_clk``  FF      128.11 ps  148.82 ps
+``clk``       SS      229.89 ps  270.81 ps
+``clk``       TT      170.58 ps  200.43 ps
+``clk``       FF      137.09 ps  160.22 ps
+``axil_clk``  SS      222.70 ps  262.08 ps
+``axil_clk``  TT      166.18 ps  193.99 ps
+``axil_clk``  FF      134.19 ps  155.89 ps
 ============  ======  =========  =========
 
 A driver needs no change from the revision.
