@@ -325,17 +325,18 @@ A frame that ``rst_n`` cuts short is neither counted nor flagged, and
 reset of the AXI4-Lite side. Release 1.0 and 1.1 read bit 7 as 0 and answer
 DECERR at 0x00C, which a driver can use to tell the releases apart.
 
-The release 1.2.1 hand-off set of each grade is that of its ECO: ``make ECO=1
+The release 1.4.1 hand-off set of each grade is that of its ECO: ``make ECO=1
 handoff`` writes the 1.0625 GHz grade's into ``build/eco1/handoff``, with its
 LEF, Liberty and SDC committed in eco/eco1/views, and ``make GRADE=1188 ECO=1
 handoff`` the grade's into ``build/grade_1188/eco1/handoff``, with its views in
 eco/eco1_1188/views. Each abstract equals the released one in size and in
 every pin, and the port budgets, clocks, supplies and latency do not change.
-The ECOs' slack, power and drop differ from the figures on this page by at
-most 0.3 ps, 0.1 mW and 0.01% of the supply: hold is +4.7 ps at FF instead of
-+4.4 ps on the first grade, its VDD drop 1.24% instead of 1.23%, and the
-1.1875 GHz grade takes 74.4 mW instead of 74.3 mW with a VDD drop of 1.41%
-instead of 1.40% (run record: ECO 1 revision).
+On the 1.0625 GHz grade the ECO's slack, power and drop differ from the
+figures on this page by at most 0.1 ps, 0.1 mW and 0.01% of the supply. On
+the 1.1875 GHz grade its setup slack at SS is +26.9 ps instead of +34.0 ps,
+on a released path of the slot counter in ``u_frame_ctrl``, whose slot
+nets the ECO's cones also read, and it takes 74.4 mW instead of 74.3 mW with a VDD drop of 1.41%
+instead of 1.40% (run record: Release 1.4.1).
 
 Curve updates
 -------------

@@ -40,13 +40,15 @@ record                                   stage reached       WNS      TNS      h
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
-(releases 1.2 and 1.2.1) time it at 842 ps, and the rest at 941 ps. The
-four rows from ``low_power_trial_synthesis.rst`` are the clock-gated
-revision of the 1.0625 GHz grade, and the last row the compact derivative's
-base with spare cells. The revision's trial synthesis states no
-estimate of slack, and its routed utilization is the one that the compact
-derivative's sign-off record gives beside its own. The last four rows are the revision's compact derivative,
-whose routing row gives the flow's own timing of the final layout. The WNS of synthesis is its own estimate of the layout. Hold is not timed
+(releases 1.2, 1.2.1 and 1.4.1) time it at 842 ps, and the rest at 941 ps.
+The rows from ``low_power_trial_synthesis.rst`` to ``release_1_3.rst`` are the
+clock-gated revision of the 1.0625 GHz grade, the rows from
+``compact_placement.rst`` to ``release_1_4.rst`` its compact derivative, and
+``compact_spares.rst`` the derivative's base with spare cells, which is not
+released. The revision's trial synthesis states no estimate of slack, and the
+derivative's routing row gives the flow's own timing of the final layout.
+The rows of release 1.4.1 are the four layouts with the STATUS read fix.
+The WNS of synthesis is its own estimate of the layout. Hold is not timed
 before the clock tree is built, and is at FF once it is. The figures of the
 whole sign-off are from extracted parasitics with 5% OCV, and its DRC count
 leaves out the rule classes that stock blocks break too.
