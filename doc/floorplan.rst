@@ -426,7 +426,7 @@ The clock-gated revision
 The clock-gated revision of the 1.0625 GHz grade is placed in this floorplan,
 with this outline, macro placement, power grid and bit-slice placement, by the
 same scripts, and its pins stand on their rectangles in the released LEF, as
-the 1.1875 GHz grade's do. Its netlist has 36,592 cells, 9,415 flops and 1,102
+the 1.1875 GHz grade's do. Its netlist has 36,650 cells, 9,415 flops and 1,097
 clock gates (``ICGx1_ASAP7_75t_L``), of which 64 are the curve table's. Three
 stages of its own (``low_power/flow``) run the released stage first:
 
@@ -445,34 +445,34 @@ Gate sites
 
 ``make LOW_POWER=1 low-power-gates`` writes ``build/low_power/gates/gate_sites.rpt``
 from the final DEF, with each gate's site, the flops behind it and the depth
-of its subtree. In the final layout 1,092 of the 1,102 gates stand inside the
-box of their flops, widened by 2.16 um across and four rows up and down. The
-other ten are engine gates within 5.2 um of their box, but one whose six
-flops of an R2 center copy spread over 40 um. Each engine lane's gates stand in
-the lane's tile, beside the valid copies that drive their enables.
+of its subtree. In the final layout of release 1.4.1, 1,090 of the 1,097
+gates stand inside the box of their flops, widened by 2.16 um across and four
+rows up and down. The other seven are engine gates. Each engine lane's gates
+stand in the lane's tile, beside the valid copies that drive their enables.
 
 ==================  =====  ======  =========================
 unit                gates  inside  subtree depth (buffers)
 ==================  =====  ======  =========================
-remap engine        445    435     1 (439), 2 (6)
-window generator    188    188     1 (177), 2 (11)
-delay line          94     94      0 (1), 1 (93)
-collapse            85     85      0 (4), 1 (81)
-curve table         64     64      1 (6), 2 (58)
-pyramid builder     63     63      1
-level-1 memory      61     61      1
-level-2 memory      43     43      0 (1), 1 (42)
+remap engine        445    438     0 (151), 1 (293), 2 (1)
+window generator    188    188     1 (185), 2 (3)
+delay line          94     94      0 (31), 1 (63)
+collapse            84     84      0 (9), 1 (75)
+curve table         64     64      1 (53), 2 (11)
+pyramid builder     64     64      0 (9), 1 (55)
+level-1 memory      61     61      0 (8), 1 (53)
+level-2 memory      43     43      0 (12), 1 (31)
 scheduler           26     26      1 (21), 2 (5)
-other control       33     33      0 (1), 1 (32)
+other control       28     28      0 (13), 1 (15)
 ==================  =====  ======  =========================
 
-Most gates drive their six or seven flops through one ``BUFx12``, and the
-curve table's gates of 20 flops through two levels. The tree builder balances
-the gated subtrees against the free leaves. At SS the ``clk`` registers see
-239.6 ps of mean insertion delay (released 214.7 ps) with 49.3 ps of skew
-(released 22.6 ps), and ``axil_clk`` 243.8 ps with 11.4 ps. The SRAM clock
-pins lie within 17.8 ps of the register mean. The wider skew costs hold: the
-tree stage adds 4,495 hold buffers against 2,471 in the released layout.
+Most gates drive their six or seven flops through one ``BUFx12`` or directly,
+and most of the curve table's gates of 20 flops through one level. The tree
+builder balances the gated subtrees against the free leaves. At SS the
+``clk`` registers see 252.5 ps of mean insertion delay (released 214.7 ps)
+with 47.3 ps of skew (released 22.6 ps), and ``axil_clk`` 264.3 ps with
+19.8 ps. The SRAM clock pins lie within 9.3 ps of the register mean. The
+wider skew costs hold: the tree stage adds 4,336 hold buffers against 2,471
+in the released layout.
 
 The compact derivative
 ----------------------
@@ -499,10 +499,10 @@ quantity                   value
 =========================  ==============================
 core                       162.648 x 203.310 um, 753 rows
 die                        164.808 x 206.010 um, 33,952.1 um2
-cell area                  5,838.4 um2 (the revision's netlist)
+cell area                  5,842.7 um2 (the revision's netlist)
 scan growth                686.4 um2
 macro area                 15,076.6 um2
-utilization                65.32% (released 52.99%)
+utilization                65.34% (released 52.99%)
 =========================  ==============================
 
 The macros keep their size, so the area left for cells falls from about
@@ -647,19 +647,19 @@ routed layout (run record: Clock tree and routing of the compact derivative):
 
 It then repairs the slew of the ``scan_en`` tree with the case analysis on
 ``scan_en`` lifted, since the placement stage moves the gates after that tree
-was repaired. In the routed layout the ``clk`` registers see 239.2 ps of mean
-insertion at SS with 27.4 ps of skew (revision 49.3 ps), ``axil_clk`` 231.7
-ps with 25.1 ps, and the SRAM clock pins lie within 10.5 ps of one another.
-The tree stage adds 3,763 hold buffers and routing 1,539 (revision 4,528 and
-1,646). In the final layout 1,088 of the 1,102 gates stand inside the box of
-their bank (``make COMPACT=1 low-power-gates``).
+was repaired. In the routed layout of release 1.4.1 the ``clk`` registers
+see 250.3 ps of mean insertion at SS with 29.9 ps of skew (revision 47.3 ps),
+``axil_clk`` 242.5 ps with 17.4 ps, and the SRAM clock pins lie within 8.5 ps
+of one another. The tree stage adds 3,312 hold buffers and routing 1,539
+(revision 4,336 and 1,585). In the final layout 1,085 of the 1,097 gates
+stand inside the box of their bank (``make COMPACT=1 low-power-gates``).
 
 Spare cells of the compact derivative
 -------------------------------------
 
-The base of release 1.5 (``make COMPACT=1 SPARES=1``) puts spare modules into
-the derivative's final layout of release 1.4, so that later fixes cost metal
-masks only. The stage (``eco/spares.tcl``) starts from the derivative's final
+The base (``make COMPACT=1 SPARES=1`` at commit 7271511, not released) puts
+spare modules into the derivative's final layout of release 1.4, so that
+later fixes cost metal masks only. The stage (``eco/spares.tcl``) starts from the derivative's final
 database, whose final DEF stays byte for byte, and moves, resizes or
 re-masters no released cell. Only fill gives up sites.
 
@@ -725,7 +725,7 @@ largest distance from a logic cell to the   17.95 um
 nearest module
 ==========================================  ==========================================
 
-The figures are those of ``make COMPACT=1 SPARES=1 final`` for release 1.5
+The figures are those of ``make COMPACT=1 SPARES=1 final`` at commit 7271511
 (``spare_sites.rpt`` and ``spare_cells.rpt`` in the layout folder; the
 latter, with every spare's place, leaf and chain, is part of the hand-off).
 
