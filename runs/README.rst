@@ -37,6 +37,10 @@ record                                   stage reached       WNS      TNS      h
 ``compact_signoff.rst``                  whole sign-off      +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
 ``release_1_4.rst``                      release             +51.8    0        +1.9   0            0    7,569.3 um2 cells, 68.07%
 ``compact_spares.rst``                   whole sign-off      +51.8    0        +4.8   0            0    7,752.7 um2 cells, 69.43%
+``release_1_4_1.rst``, 1.0625 GHz ECO 1  release             +31.1    0        +4.4   0            0    7,338.7 um2 cells, 55.0% of the core
+``release_1_4_1.rst``, 1.1875 GHz ECO 1  release             +26.9    0        +7.5   0            0    7,970.6 um2 cells, 56.5% of the core
+``release_1_4_1.rst``, revision          release             +41.4    0        +5.7   0            0    7,476.0 um2 cells, 55.31% routed
+``release_1_4_1.rst``, derivative        release             +28.1    0        +6.3   0            0    7,472.9 um2 cells, 68.59%
 =======================================  ==================  =======  =======  =====  ===========  ===  ==============================
 
 The two records of the 1.1875 GHz grade and its rows of release 1.1 and ECO 1
